@@ -61,7 +61,8 @@ module lra_expand_array #(
 
   for (genvar l = 0; l < L; l++) begin : g_field
     logic [1:0]  index;
-    logic [15:0] b_line [DEPTH*l+1];
+    // Packed, so that each flop has the same name in the RTL and in the netlist.
+    logic [DEPTH*l:0][15:0] b_line;
 
     // At L = 4 every pass starts at field 0, so the B word goes to the lanes without a
     // select behind the bank select.

@@ -2,6 +2,7 @@
 module lra_out_stream (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         cmd_valid,
   input  logic [3:0]   cmd_slot,
@@ -133,9 +134,10 @@ module lra_out_stream (
   // Output register slice
   logic [3:0] out_slot;
 
-  lra_port_slice #(.W(141)) u_out_slice (
+  lra_port_slice #(.W(141), .GATED(1'b1)) u_out_slice (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (hold_valid),
     .in_ready  (slice_ready),
     .in_data   ({slot, hold_last, tag, hold_data}),

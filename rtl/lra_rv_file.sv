@@ -23,7 +23,8 @@ module lra_rv_file #(
   localparam int ENTRIES = 48;
 
   // Entries, port 2 wins a write to the same entry
-  logic [31:0] entry [ENTRIES];
+  // Packed, so that each flop has the same name in the RTL and in the netlist.
+  logic [ENTRIES-1:0][31:0] entry;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin

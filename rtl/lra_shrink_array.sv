@@ -91,7 +91,8 @@ module lra_shrink_array #(
   end
 
   // Result stage, rank j = L*a + l
-  logic [31:0] result [16];
+  // Packed, so that each flop has the same name in the RTL and in the netlist.
+  logic [15:0][31:0] result;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 16; j++) begin

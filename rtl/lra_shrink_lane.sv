@@ -195,7 +195,8 @@ module lra_shrink_lane #(
   );
 
   // Accumulator store
-  logic [31:0] store [ACCS];
+  // Packed, so that each flop has the same name in the RTL and in the netlist.
+  logic [ACCS-1:0][31:0] store;
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < ACCS; a++) begin

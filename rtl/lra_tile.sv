@@ -1002,6 +1002,7 @@ module lra_tile #(
   lra_out_stream u_out_stream (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .cmd_valid      (os_cmd_valid),
     .cmd_slot       (os_cmd_slot),
     .cmd_tag        (os_cmd_tag),

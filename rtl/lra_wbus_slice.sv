@@ -2,7 +2,9 @@
 // A word is written into the register that the write side points at and leaves from
 // it, so it passes exactly one flop. The second register takes the word that arrives
 // while the east side holds back, which lets the ready towards the west come from a
-// flop. Each register is split into quarters behind their own clock gates.
+// flop. Each register is split into quarters behind their own clock gates. The read
+// pointer is kept in one copy for each 32 output bits, so that no flop drives all 512
+// output multiplexers across the east edge.
 module lra_wbus_slice (
   input  logic         clk,
   input  logic         rst,
@@ -17,11 +19,13 @@ module lra_wbus_slice (
 
   localparam int GATE_BITS = 128;
   localparam int GATES = 512 / GATE_BITS;
+  localparam int SEL_BITS = 32;
+  localparam int SELS = 512 / SEL_BITS;
 
   logic [1:0]   count;
   logic [1:0]   count_next;
   logic         write_sel;
-  logic         read_sel;
+  logic [SELS-1:0] read_sel;
   logic         push;
   logic         pop;
   logic [1:0]   load;
@@ -44,13 +48,13 @@ module lra_wbus_slice (
     if (rst) begin
       count <= 2'd0;
       write_sel <= 1'b0;
-      read_sel <= 1'b0;
+      read_sel <= '0;
       wbus_in_ready <= 1'b0;
       wbus_out_valid <= 1'b0;
     end else begin
       count <= count_next;
       write_sel <= write_sel ^ push;
-      read_sel <= read_sel ^ pop;
+      read_sel <= read_sel ^ {SELS{pop}};
       wbus_in_ready <= count_next != 2'd2;
       wbus_out_valid <= count_next != 2'd0;
     end
@@ -87,8 +91,14 @@ module lra_wbus_slice (
   end
 
   // Output select
-  for (genvar q = 0; q < GATES; q++) begin : g_out
-    assign wbus_out_data[q*GATE_BITS +: GATE_BITS] = read_sel ? word[1][q] : word[0][q];
+  logic [1:0][511:0] word_flat;
+
+  assign word_flat[0] = word[0];
+  assign word_flat[1] = word[1];
+
+  for (genvar s = 0; s < SELS; s++) begin : g_out
+    assign wbus_out_data[s*SEL_BITS +: SEL_BITS] =
+      read_sel[s] ? word_flat[1][s*SEL_BITS +: SEL_BITS] : word_flat[0][s*SEL_BITS +: SEL_BITS];
   end
 
 endmodule
