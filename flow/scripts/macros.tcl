@@ -34,6 +34,11 @@ set west_inner [expr {$core_left + $sram_width + $channel}]
 set east_outer [expr {$core_right - $sram_width}]
 set east_inner [expr {$east_outer - $channel - $sram_width}]
 
+# Stacked SRAMs stand two rows apart. Abutted, the lowest read-data pin of the
+# upper one lay against the obstruction of the lower one, and detailed routing
+# left an M4 spacing marker at each such pin (runs/pass1.rst).
+set stack_gap 0.54
+
 # Pins of a fakeram are on its west side, so MY turns them east.
 set columns [list \
   $west_outer MY {u_bank_a0 u_bank_a1 u_bank_a2} \
@@ -47,7 +52,7 @@ foreach {x orientation names} $columns {
     set inst [find_macro $name]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu}]
+    set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu + $stack_gap}]
   }
 }
 

@@ -19,6 +19,15 @@ write_db [file rootname $::env(FLOW_OUTPUT)]_global.odb
 # gets its buffer by hand.
 buffer_ports
 insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_en_port_buffer
+
+# Tie cells
+# Synthesis gives each constant one tie cell, which then drove the buffers of
+# up to 35 constant outputs across the block and broke the slew limit on all of
+# them (runs/pass1.rst). Each load gets a tie cell of its own beside it.
+foreach {tie_cell tie_port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $tie_library/$tie_cell/$tie_port
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
