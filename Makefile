@@ -51,5 +51,13 @@ picture: $(FLOW_PLACED)
 
 ci: test-model test-unit bench mutants coverage early check-floorplan
 
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/lra_tile
+# The whole sign-off, then the project's own checks, which run even when the
+# sign-off fails; the target fails if either does. SIGNOFF_ARGS=--record writes
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+signoff: final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/lra_tile || status=1; \
+	make --no-print-directory checks check-selftest || status=1; \
+	exit $$status
