@@ -105,10 +105,11 @@ foreach inst $locked {
 check_placement -verbose
 
 # Nets to route again
-# The global router takes the changed nets only after every edit, because
-# its incremental mode fails on the resizer's edits (GRT-0703) when it is
-# open during the repair.
-global_route -start_incremental
+# Their wires are destroyed, and a whole global route then gives every net
+# new guides. The incremental global route gave no guides to 83 of the nets
+# that the repair had made, which the detailed router then left unrouted
+# (runs/pass2.rst); opened before the repair, it fails on the resizer's edits
+# (GRT-0703). Nets that keep their wires keep them through detailed routing.
 set changed_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -184,12 +185,24 @@ foreach net [signal_nets $block] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    grt::add_net_to_route $net
     incr rerouted
   }
 }
 puts "ECO: [dict size $changed_cells] cells new, resized or moved, [dict size $neighbours] beside them, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file [file join $reports 5_3_eco_congestion.rpt]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -congestion_iterations 20 -congestion_report_file [file join $reports 5_3_eco_congestion.rpt]
+set guideless 0
+foreach net [signal_nets $block] {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"
+      && [llength [$net getGuides]] == 0} {
+    incr guideless
+  }
+}
+if {$guideless > 0} {
+  error "$guideless nets to route have no guides"
+}
 
 # Fill
 # The fill of the routed database returns wherever it overlaps no changed
@@ -326,7 +339,9 @@ for {set attempt 1} {$rerouted > 0} {incr attempt} {
     odb::dbWire_destroy $wire
   }
 }
-if {![design_is_routed]} {
+# The database is kept for diagnosis before it is judged.
+write_db [file rootname $::env(FLOW_OUTPUT)]_unchecked.odb
+if {![design_is_routed -verbose]} {
   error "nets left unrouted"
 }
 
