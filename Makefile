@@ -4,7 +4,7 @@ NUM_CORES ?= 8
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/lra_tile.toml
 
-.PHONY: all picture ci test-model test-unit cases model bench mutants coverage early check-floorplan signoff
+.PHONY: all picture ci test-model test-unit cases model bench mutants coverage early check-floorplan signoff ir-sources
 
 all: place
 
@@ -50,6 +50,11 @@ picture: $(FLOW_PLACED)
 	  openroad -exit -no_init flow/scripts/picture.tcl
 
 ci: test-model test-unit bench mutants coverage early check-floorplan
+
+# Feed points of the ir check where the top's M8 straps cross the M7 supply
+# pins, printed for the [power] table of signoff/lra_tile.toml
+ir-sources: $(FLOW_BUILD)/6_final.odb
+	openroad -python -no_splash -exit -no_init scripts/ir_sources.py $<
 
 # The whole sign-off, then the project's own checks, which run even when the
 # sign-off fails; the target fails if either does. SIGNOFF_ARGS=--record writes
