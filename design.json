@@ -101,7 +101,7 @@
   },
   "goal": {
     "figure": "bench_cycles_per_token",
-    "claimed": 256
+    "claimed": 512
   },
   "lineage": {
     "kind": "own",

@@ -98,3 +98,63 @@ that the stage does not give. Each record names the commit it ran on.
      - 6
      - 34,708 (die)
      - pass1.rst
+   * - pass2 place
+     - b7d6039
+     - placement, L = 2
+     - +0.8
+     - 0.000
+     - \-
+     - \-
+     - \-
+     - 17,516
+     - pass2.rst
+   * - pass2 cts
+     - b7d6039
+     - clock tree
+     - -2.8
+     - -0.008
+     - 9.2
+     - \-
+     - \-
+     - 18,124
+     - pass2.rst
+   * - pass2 grt
+     - b7d6039
+     - global route
+     - -0.2
+     - -0.000
+     - 7.4
+     - 0
+     - \-
+     - 18,214
+     - pass2.rst
+   * - pass2 route
+     - b7d6039
+     - detailed route
+     - -33.0
+     - -0.291
+     - -10.1
+     - 0
+     - 0
+     - \-
+     - pass2.rst
+   * - pass2 eco
+     - 18d7c9e+
+     - ECO (not taken)
+     - -18.1
+     - -0.064
+     - -8.2
+     - \-
+     - 482
+     - \-
+     - pass2.rst
+   * - pass2 signoff
+     - ef383eb
+     - GDS, whole sign-off
+     - -33.0
+     - -0.115
+     - -10.1
+     - 0
+     - 0
+     - 34,581 (die)
+     - pass2.rst

@@ -1,16 +1,16 @@
 name,figure,value
 lra_tile,bench_cycles_per_token,512
 lra_tile,bench_cycles_per_token_r8,256
-lra_tile,cell_area_um2,10233.4
-lra_tile,core_area_um2,33886.4
-lra_tile,die_area_um2,34708.3
+lra_tile,cell_area_um2,10361.4
+lra_tile,core_area_um2,33760.7
+lra_tile,die_area_um2,34581.2
 lra_tile,excepted_endpoints,4
 lra_tile,exceptions,4
-lra_tile,hold_slack_ns,-0.002382
+lra_tile,hold_slack_ns,-0.010142
 lra_tile,max_delays_ns,0.937
 lra_tile,period_ns,0.937
-lra_tile,power_mw,97.3455
-lra_tile,setup_slack_ns,-0.070902
-lra_tile,synth_cells,70315
-lra_tile,timed_endpoints,58920
-lra_tile,wire_length_um,686927
+lra_tile,power_mw,97.2063
+lra_tile,setup_slack_ns,-0.033006
+lra_tile,synth_cells,69939
+lra_tile,timed_endpoints,59003
+lra_tile,wire_length_um,723985

@@ -16,37 +16,50 @@ notes for the top's integrators in `doc/integration.rst`.
 
 ![Routed lra_tile](doc/images/lra_tile_routed.png)
 
-The picture is the routed block of the first full pass (`runs/pass1.rst`, written by the final
+The picture is the routed block of the second full pass (`runs/pass2.rst`, written by the final
 stage); `doc/images/lra_tile_placed.png` is the placed block of the CI run on commit 0dc7e6f
 (`make picture`). The SRAM columns are A0 to A2 and A3 with the activation buffer in the west, B3
-with the base buffer and B0 to B2 in the east, bus pins on the west and east edges, ring pins north and fill, miss and AXI pins south.
+with the base buffer and B0 to B2 in the east, bus pins on the west and east edges, ring pins north
+and fill, miss and AXI pins south.
 
-Each figure names the commit and the run it comes from (records in `runs/`). Figures at the SS
-corner include scan flops, clock gates, 5% OCV and the 28 ps setup uncertainty.
+Each figure names the commit and the run it comes from (records in `runs/`). "Pass 2" is the
+second full pass: RTL of e2b021f, flow of ef383eb with the routed database taken as final
+(`FLOW_ECO=0`), sign-off by `make signoff SIGNOFF_ARGS=--record` (figures in `runs/signoff.csv`).
+Figures at the SS corner include scan flops, clock gates, 5% OCV and the 28 ps setup uncertainty.
+The block is one flat level, so its own timing is the flat timing.
 
 | Target | Bar | Measured | Commit, run |
 |---|---|---|---|
-| Cycles a token at rank 16, sustained | 64·⌈16/L⌉ = 512 at L = 2 (locked bar 256, stated for L = 4) | 512 | 6de98c8, bench `workload` |
-| Cycles a token at rank 8, sustained | 64·⌈8/L⌉ = 256 at L = 2 (locked bar 128, stated for L = 4) | 256 | 6de98c8, bench `workload` |
-| Bench runs | all pass | 12 of 12 | 6de98c8, `signoff --only lock,design,bench` |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 17 of 20 | 0dc7e6f, CI (`runs/ci_0dc7e6f.rst`) |
-| Line and branch coverage | 90% | 100% lines, 99.7% branches | 6de98c8, `signoff --only coverage` |
-| Placed cells | about 50,000 (estimate of the requirements) | 68,378 besides taps and SRAMs | 0dc7e6f, CI |
-| Utilization and aspect ratio | 52%, 1.6:1 | 52%, core 232.8 x 145.5 um | 0dc7e6f, CI |
-| Placed worst setup slack at SS | -47 ps or better | -3.0 ps (TNS -3.1 ps) | 0dc7e6f, CI |
-| SLVT share | at most 28% | 7.2% of final cells | first full pass, `make check-slvt` |
-| Bus register stages | exactly one on every bit | 512 of 512 bits | first full pass, `make check-wbus` |
-| Register-file read | one cycle, address register to lane operand | all 74 address flops, one cycle, no exception | first full pass, `make check-rvread` |
-| Routed setup and hold at SS with OCV, hold at FF | no negative slack | setup -70.9 ps at SS (29 endpoints), hold -0.36 ps at FF, -2.4 ps in shift | first full pass, `runs/pass1.rst` |
-| DRC and LVS | no error beyond a stock block's | 0 judged markers; LVS clean (no ASAP7 deck, traced) | first full pass |
-| Routing | no marker | 6 M4 spacing markers at stacked SRAMs | first full pass |
-| Static IR drop | at most 3% per rail | 0.92% (6.4 mV), fed at every M7 pin; M8 feed points not yet run | first full pass |
+| Cycles a token at rank 16, sustained | 64·⌈16/L⌉ = 512 at L = 2 (locked bar 256, stated for L = 4) | 512 | pass 2, bench `workload` |
+| Cycles a token at rank 8, sustained | 64·⌈8/L⌉ = 256 at L = 2 (locked bar 128, stated for L = 4) | 256 | pass 2, bench `workload` |
+| Bench runs | all pass | 12 of 12, and on the final netlist (gatesim) | pass 2 |
+| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20 | pass 2 |
+| Line and branch coverage | 90% | 100% lines, 99.7% branches | pass 2 |
+| Placed cells | about 50,000 (estimate of the requirements) | 68,262 besides taps and SRAMs | pass 2, placement |
+| Utilization and aspect ratio | 52%, 1.6:1 | 52%, core 232.416 x 145.260 um | pass 2, placement |
+| Placed worst setup slack at SS | -47 ps or better | +0.8 ps | pass 2, placement |
+| SLVT share | at most 28% | 6.3% of final cells | pass 2, `make check-slvt` |
+| Bus register stages | exactly one on every bit | 512 of 512 bits | pass 2, `make check-wbus` |
+| Register-file read | one cycle, address register to lane operand | all 74 address flops, one cycle | pass 2, `make check-rvread` |
+| Scan | 12 chains, balanced within 10% | 928 to 929 flops; 1,547 bits shift through all 12 | pass 2, `make check-scan` |
+| Routed setup at SS with OCV | no negative slack | -33.0 ps (16 endpoints), outputs -21.4 ps (22) | pass 2, `slack` |
+| Hold at FF | no negative slack | -10.1 ps (12 endpoints) in both modes | pass 2, `slack` |
+| Slew | 320 ps data, 60 ps clock at TT | 100 data pins over at SS (worst 396 ps); 5 clock pins at 85 ps | pass 2, `electrical`, `clocks` |
+| Routing | no marker | 0 router markers; DRC and LVS pass | pass 2, `routing`, `drc`, `lvs` |
+| Static IR drop, fed where the top's M8 straps cross the M7 pins | at most 3% per rail | VDD 1.55% (10.9 mV), VSS 1.18% | pass 2 database, `ir` (`runs/pass2.rst`) |
+| Power on the workload at TT | none stated | 97.2 mW, of it 62.3 mW in the SRAMs | pass 2, `power` |
 
+## RTL freeze
+
+The RTL is frozen at commit e2b021f. The outline that 52% utilization at 1.6:1 gives from its
+netlist (floorplan stage of pass 2) is a die of 234.576 x 147.420 um (34,581 um2) and a core of
+232.416 x 145.260 um (33,761 um2), with 1.08 um between them. After the freeze, an RTL change needs
+a reason from a report, a review or a failing test, written in its commit message and in `runs/`.
 
 ## State
 
-The design is not signed off. What is closed and what is open, as of the commit that carries this
-file:
+The design is not signed off: the pass-2 sign-off run ended SIGNOFF FAIL with 22 checks passing.
+What is closed and what is open, as of the commit that carries this file:
 
 Closed
 - Specification, interface and review table in `doc/`, with a row for each of R1 to R12 of the design
@@ -54,33 +67,37 @@ Closed
 - Protocol models: `make model` runs the cache-message model and the two-tile token-pipeline model
   (839,604 and 693,971 states, no error, no deadlock) and nine broken-rule variants, each caught.
 - Bit-exact reference model, bench cases generated from it, the whole RTL at L = 2, and a twelve-run
-  bench that passes in sign-off, with mutants and coverage passing.
-- Constraints by mode (`flow/constraints/`), ORFS synthesis and the project's own stages through
-  placement and scan stitching, placed worst slack -3.0 ps at SS (`runs/ci_0dc7e6f.rst`).
-- CI (`.ci/run`) passes on a clean checkout in 28 to 32 minutes (0dc7e6f and 18494bb), against an
-  aim of 20. Placement with repair takes about 25 of them.
+  bench that passes in sign-off, with mutants and coverage passing in CI.
+- Two full passes to GDS with a whole sign-off run in both modes at three corners with extracted
+  parasitics (`runs/pass1.rst`, `runs/pass2.rst`). In pass 2 these pass: lock, design, bench,
+  coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid,
+  parasitics, corners, power, ir (with the M8 feed points), drc, lvs, sdc, constrained, exceptions.
+  The six SRAM-abutment markers of pass 1 are gone (stacked SRAMs two rows apart), and so are its
+  setup misses at the corrected-output port (gated output slice) and the tie-cell slew misses.
+- `make signoff` rebuilds the level from a clean checkout to GDS and the hand-off views (`make
+  views`: abstract, netlist, parasitics, one Liberty view a corner, constraints), then runs the
+  sign-off and the project's own checks.
+- CI (`.ci/run`) passes on a clean checkout in about 26 minutes (18d7c9e: 1,551 s).
 - The project's own checks (scan shift through all 12 chains at the specified and at half `cfg_clk`
   rate, four-state reset simulation, SLVT share, bus register stage, rank-vector read path,
   outline), each seen to fail on its bad input (`make check-selftest`).
 
-Open
+Open (each stands in `signoff/pending` with its figure)
 - The locked throughput goals of 256 and 128 cycles are stated for L = 4, and the tile is built with
-  L = 2 (`runs/l_choice.rst`), so they stand in `signoff/pending`.
-- The first full pass reached GDS and a whole sign-off run on the flow of commit ab8beec with the
-  final-stage rename of the next commit (`runs/pass1.rst`, figures in `runs/signoff.csv`). It ended
-  SIGNOFF FAIL: slack, electrical (slew), routing (six SRAM-abutment markers) and rtl fail, and
-  each miss stands in `signoff/pending` with its figure. The ECO stage stopped at DRT-1231, and the
-  pass used a routing gate of 100 ps instead of 47 ps.
-- The rtl check finds 1,781 registers that differ from the RTL although equiv and gatesim pass. Its
-  cause is not found yet.
-- IR drop with feed points only where the top's M8 straps cross the M7 pins (`scripts/ir_sources.py`)
-  has not been run. The sign-off's figure feeds every M7 pin.
-- The hand-off views (`make views`) have not been built from the final database, and the RTL is not
-  frozen yet.
+  L = 2 (`runs/l_choice.rst`).
+- Timing of pass 2: setup -33.0 ps (base-buffer write data behind `frame_phase`), output setup
+  -21.4 ps (bus outputs), hold -10.1 ps at FF, and slew on 100 data pins; these are what the ECO
+  stage is for. Its run in pass 2 reached -18.1 ps setup and -8.2 ps hold but left 482 router
+  markers after DRT-1231 on a scan-enable pin, so the routed database stands as final
+  (`FLOW_ECO=0`, `runs/pass2.rst`). The ECO stage is open.
+- Clock slew at TT: 5 clock pins at 85 ps against 60 ps, new in pass 2, not analysed yet.
+- The rtl check passes in full on the placed netlist of pass 2 but finds 2,731 registers that
+  differ in the final netlist, although equiv and gatesim pass; the cause is not found yet.
 - Three mutants survive, each with a written reason why no run can show it (`tests/cases/README.rst`,
   section Mutants that no run shows).
-- Skew and insertion delay at the port registers are judged by the sign-off's `clocks` check, so no
-  script of the project's own repeats them.
+- Skew and insertion delay at the port registers are judged by the sign-off's `clocks` check
+  (registers on port paths within 5% or 30 ps of the mean), so no script of the project's own
+  repeats them.
 
 
 ## Building and checking
@@ -102,6 +119,8 @@ protocol models (`make model`) need the Debian package `rumur`, which the target
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make checks` | The project's own checks of what `signoff` does not measure |
-| `make signoff` | Rebuilds to GDS and runs the whole sign-off |
+| `make views` | Hand-off views from the final database, into `build/views` |
+| `make ir-sources` | Prints the IR feed points for the `[power]` table of `signoff/lra_tile.toml` |
+| `make signoff` | Rebuilds to GDS and the views, runs the whole sign-off, then `make checks check-selftest` |
 
 Build results go to `build/`. Open items stand in `signoff/pending` and `tb/pending`.
