@@ -133,7 +133,8 @@ which need no new routing).
 Sign-off
 --------
 
-``make signoff SIGNOFF_ARGS=--record NUM_CORES=14`` on commit ef383eb, with the routed database as
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=14`` on commit ef383eb, with the ``[power]`` table
+of 59a8b87 and the routed database as
 final (``FLOW_ECO=0``), built the hand-off views (abstract, netlist, parasitics, Liberty at SS, TT
 and FF each in a session of its own, both modes' constraints) and ran the whole sign-off in both
 modes at three corners with extracted parasitics, in about 16 minutes. Verdict SIGNOFF FAIL: 22
@@ -175,3 +176,9 @@ The project's own checks on the final database (``make checks``, run by ``make s
     CHECK wbus_stage PASS 512 bits, each through one core_clk register stage (1024 flops)
     CHECK rv_read_path PASS 74 address flops reach operand registers through logic only, one core_clk cycle (5393 timed pairs; lane 0 16, lane 1 16, ring 96)
     CHECK outline PASS core 232.4 x 145.3 um (1.600:1), die 234.6 x 147.4 um, starting utilization 51.6%, placed 51.9%
+
+Each own check was then seen to fail on its bad input (``make check-selftest``): scan shift with
+``cfg_clk`` at half rate (418 of 1,546 bits wrong) and with a broken chain, the four-state reset
+bench with a reset left out (1,847 unknown outputs), the SLVT share at 100%, a second bus register,
+an address stage and a two-cycle path in the register-file read, and an outline off 1.6:1.
+``make signoff`` then exits with an error, since the sign-off verdict is FAIL.

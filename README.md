@@ -23,7 +23,7 @@ with the base buffer and B0 to B2 in the east, bus pins on the west and east edg
 and fill, miss and AXI pins south.
 
 Each figure names the commit and the run it comes from (records in `runs/`). "Pass 2" is the
-second full pass: RTL of e2b021f, flow of ef383eb with the routed database taken as final
+second full pass: RTL of e2b021f, flow of ef383eb (sign-off configuration as in 59a8b87) with the routed database taken as final
 (`FLOW_ECO=0`), sign-off by `make signoff SIGNOFF_ARGS=--record` (figures in `runs/signoff.csv`).
 Figures at the SS corner include scan flops, clock gates, 5% OCV and the 28 ps setup uncertainty.
 The block is one flat level, so its own timing is the flat timing.
