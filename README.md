@@ -77,7 +77,8 @@ Closed
 - `make signoff` rebuilds the level from a clean checkout to GDS and the hand-off views (`make
   views`: abstract, netlist, parasitics, one Liberty view a corner, constraints), then runs the
   sign-off and the project's own checks.
-- CI (`.ci/run`) passes on a clean checkout in about 26 minutes (18d7c9e: 1,551 s).
+- CI (`.ci/run`) passes on a clean checkout in about 26 minutes (18d7c9e: 1,551 s; 771ff95, the last
+  commit before this README line: 1,604 s).
 - The project's own checks (scan shift through all 12 chains at the specified and at half `cfg_clk`
   rate, four-state reset simulation, SLVT share, bus register stage, rank-vector read path,
   outline), each seen to fail on its bad input (`make check-selftest`).
