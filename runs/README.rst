@@ -278,3 +278,23 @@ that the stage does not give. Each record names the commit it ran on.
      - 0
      - \-
      - pass5.rst
+   * - pass5 signoff
+     - c2258c4
+     - GDS, whole sign-off (FAIL on five stale pending rows)
+     - +7.9 (outputs)
+     - 0.000
+     - 6.8
+     - 0
+     - 0
+     - 34,581.2 (die)
+     - pass5.rst
+   * - pass5 signoff, views committed
+     - 4121c59
+     - GDS, whole sign-off (OPEN: rtl tool rows)
+     - +7.9 (outputs)
+     - 0.000
+     - 6.8
+     - 0
+     - 0
+     - 34,581.2 (die)
+     - pass5.rst

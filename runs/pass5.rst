@@ -131,17 +131,49 @@ The project's own checks pass on the final database (``make checks``)::
     CHECK slvt_share PASS 6.1% SLVT (4990 of 82073 cells; LVT 19086, RVT 57997), limit 28%
     CHECK views PASS abstract as the pin order and grid, models within 0.5 ps (SS 86 arcs within 0.000 ps, TT 86 arcs within 0.000 ps, FF 86 arcs within 0.000 ps)
 
-four_state_reset, wbus_stage, rv_read_path and outline pass as well; the selftests were running when
-this record was written. The abstract and the three timing models are committed in ``views/``.
+four_state_reset, wbus_stage, rv_read_path and outline pass as well; the selftests were still
+running when this part was written (see below). The abstract and the three timing models are committed in ``views/``.
 
 CI on a clean clone of a724c3e, with an empty home folder, passed in 3,291 s while detailed routing
 ran beside it.
 
+Sign-off with the committed views
+---------------------------------
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` ran again in the same clone at 4121c59, with the
+pending rows as they now stand and the views committed. Every flow stage was up to date by content,
+so it read the same final database; it took 38 minutes::
+
+    PASS  rebuilt      4 of 4 items passed, 4 s
+    OPEN  rtl          4 of 6 items passed, 1676 s
+    SIGNOFF OPEN lra_tile (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, antenna, levels, faults, record
+
+``runs/signoff.csv`` came out unchanged. The own checks and every selftest passed after it
+(``make checks check-selftest``), each selftest catching its bad input::
+
+    CHECK views-selftest PASS bad input caught: 2 misses, first: lef: wbus_in_data[100] on M6 at 42.832 um of the west edge, not M6 at 42.768 um
+    CHECK views-selftest PASS bad input caught: 1 misses, first: lib SS: setup_rising rise_constraint of wbus_in_data[0] on core_clk is -52.54 ps, timer -72.54 ps (+20.00)
+
+lock reads N/A because this clone lies outside the project's folder.
+
+The rtl rows, read again
+------------------------
+
+The rtl check was run alone once more (``signoff run --only rtl``, signoff 1.6d, 498 s) on this
+final database and gave the same figures: 2,402 of 11,194 registers unpaired or different, 4 SRAM
+address inputs. Its ``points.txt`` lists 2,374 registers unmatched, 28 whose next states differ
+(20 bits of ``u_cache_ctrl.references``, two ``u_rv_file.g_port[*].select``) and 3 undecided
+(``u_expand_array.g_lane[0].u_lane.s1_product_raw[13]``, ``u_scale_unit.part_high[26]`` and
+``[27]``, bits of two multipliers). The run on the frozen RTL lists one line only. The registers
+that it reports as "only in the RTL" and "only in the final netlist" under the same name
+(``tokens_inside[0..4]``, ``u_shrink_ctrl.run_slot``, ``u_expand_ctrl.feed_index``) lie in modules
+that the post-freeze changes do not touch, and nearly the same list stands with either change alone. The
+flow keeps register names (ORFS ``renames -wire`` ahead of ``dfflibmap``), as the check's notes ask.
+The rows stay ``tool:`` rows; equiv and the bench on the final netlist stand in.
+
 Not run or not checked
 ----------------------
 
-- The selftests of the own checks on this database (running when this was written).
-- A sign-off run with the pending rows as they now stand (expected SIGNOFF OPEN, not run).
 - The release run of the hand-off (``make signoff`` on a clean checkout of the release commit), so
   no release is tagged.
 - The gate balance is set on the placement and global-route estimates. The reading on extraction

@@ -48,19 +48,16 @@ Figures at the SS corner include scan flops, clock gates, 5% OCV and the 28 ps s
 The own checks pass on the fifth pass's final database (`make checks`): scan shift through 12 chains
 (1,539 bits), four-state reset, SLVT 6.1%, one stage on 512 bus bits, the rank-vector read from 74
 address flops, the outline, and the views (abstract as the pin order and grid, 86 arcs a corner
-within 0.000 ps).
+within 0.000 ps). Each selftest catches its bad input (`make check-selftest`, run at 4121c59).
 
 ## State
 
-The design is not signed off. The fifth pass's sign-off ended SIGNOFF FAIL with 23 checks passing;
-clocks, electrical and goals failed only on five pending rows that no longer matched a miss, and
-those rows are gone. What stands open:
+The design is not signed off. The fifth pass's sign-off, run again at 4121c59 with the views
+committed, ends SIGNOFF OPEN with 27 checks passing and only rtl open (`runs/pass5.rst`):
 
 - rtl: two `tool:` rows. The check fails straight from synthesis for the RTL after freeze and passes
-  for the frozen RTL (`runs/pass5.rst`); equiv and the bench on the final netlist stand in.
-- The abstract and the timing models of the fifth pass are committed in `views/` (written by
-  `flow/scripts/views.tcl`, held to the rebuilt ones by `[[rebuilt]]`); no sign-off run has read
-  them there yet.
+  for the frozen RTL; run again at 4121c59 it gave the same figures (`runs/pass5.rst`). equiv and the
+  bench on the final netlist stand in.
 - No release is tagged: the release run on a clean checkout of one commit has not been made.
 - CI passes on a clean checkout (a724c3e: 3,291 s with detailed routing beside it; 7437049: 1,698 s)
   against an aim of 20 minutes, because timing-driven global placement runs on about one core
