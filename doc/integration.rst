@@ -230,9 +230,8 @@ Outline and pins
 ----------------
 
 The block is a rectangle 1.6 times wider than tall, fixed at RTL freeze as a die of
-234.576 x 147.420 um around a core of 232.416 x 145.260 um, with 1.08 um between them. The third
-pass was still built on a core sized from its own netlist (Measured figures, die area), and the
-floorplan has taken the frozen outline since then.
+234.576 x 147.420 um around a core of 232.416 x 145.260 um, with 1.08 um between them. The
+fifth pass is built on that outline (Measured figures, die area).
 
 ========= ===== ===== ====================================================================
 Edge      Pins  Layer Contents
@@ -336,29 +335,31 @@ taken from them are estimates.
 Measured figures
 ----------------
 
-All figures come from the third full pass (run record ``runs/pass3.rst``, sign-off figures in
-``runs/signoff.csv``), and the check or target that gave each is named beside it. Paths through the
-SRAMs are timed on typical-only views with twice the cell derate, so their slack is an estimate. The
-worst paths named here do not pass an SRAM.
+All figures come from the fifth full pass (run record ``runs/pass5.rst``), as its sign-off gave
+them at 4121c59 with the views committed (figures in ``runs/signoff.csv``); the check or target
+that gave each is named beside it. Paths through the SRAMs are timed on typical-only views with
+twice the cell derate, so their slack is an estimate. The worst paths named here do not pass an
+SRAM.
 
 ===================== ========================================== ==================== ===========
 Figure                Value                                      Check or target      Estimate
 ===================== ========================================== ==================== ===========
-Setup slack at SS     +9.9 ps, outputs +4.2 ps                   ``slack``
+Setup slack at SS     +27.6 ps, outputs +7.9 ps                  ``slack``
                       (``wbus_out_data``)
-Hold slack at FF      +1.1 ps in both modes                      ``slack``
-Port registers        58.6 ps ahead of the mean clock arrival at ``clocks``
-                      SS on the ``corr_out`` slice (46.85 ps
-                      allowed)
-IR drop               VDD 1.55%, VSS 0.92% of the supply, which  ``ir``               yes, on the
-                      leaves 1.45% and 2.08% of a 3% die budget                       specified
+Hold slack at FF      +6.8 ps in both modes                      ``slack``
+Port registers        19.4 ps from the mean clock arrival at SS  ``clocks``
+                      (46.85 ps allowed), 0 of 2,068 ``core_clk``
+                      port registers over
+Clock slew at TT      29.7 ps (60 ps allowed)                    ``clocks``
+IR drop               VDD 1.55%, VSS 0.91% of the supply, which  ``ir``               yes, on the
+                      leaves 1.45% and 2.09% of a 3% die budget                       specified
                       to the top                                                      SRAM power
-Power on the workload 98.2 mW at TT                              ``power``            yes
+Power on the workload 97.2 mW at TT                              ``power``            yes
 SLVT share            6.1% of the final cells                    ``make check-slvt``
 Scan chains           12 chains of 928 to 929 flops              ``make check-scan``
 Scan shift            1,539 bits through all 12 chains with both ``make check-scan``
-                      clocks in phase, 403 of them wrong with
+                      clocks in phase, 467 of them wrong with
                       ``cfg_clk`` at half rate
-Die area              34,328 um2 (frozen outline 34,581 um2)     ``goals``
+Die area              34,581.2 um2, the frozen outline           ``goals``
 Cycles a token        512 at rank 16 and 256 at rank 8           bench ``workload``
 ===================== ========================================== ==================== ===========
