@@ -298,3 +298,23 @@ that the stage does not give. Each record names the commit it ran on.
      - 0
      - 34,581.2 (die)
      - pass5.rst
+   * - release
+     - 4121c59
+     - GDS, whole sign-off from a clean clone (FAIL: rebuilt; rtl tool rows open)
+     - +8.2 (outputs)
+     - 0.000
+     - 6.8
+     - 0
+     - 0
+     - 34,581.2 (die)
+     - release.rst
+   * - release signoff, v1.0
+     - 6a56870
+     - whole sign-off on the release build (OPEN: rtl tool rows)
+     - +8.2 (outputs)
+     - 0.000
+     - 6.8
+     - 0
+     - 0
+     - 34,581.2 (die)
+     - release.rst

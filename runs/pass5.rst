@@ -174,7 +174,6 @@ The rows stay ``tool:`` rows; equiv and the bench on the final netlist stand in.
 Not run or not checked
 ----------------------
 
-- The release run of the hand-off (``make signoff`` on a clean checkout of the release commit), so
-  no release is tagged.
+- The release run of the hand-off was made after this pass, on 4121c59 (``runs/release.rst``).
 - The gate balance is set on the placement and global-route estimates. The reading on extraction
   above is the flow's own SS extraction, not the sign-off's, and covers no other corner.

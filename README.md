@@ -8,11 +8,11 @@ correction to the base output. It holds a 16-token queue, an eight-way adapter c
 `fakeram_256x64` banks, an activation buffer (`fakeram_256x64`) and a base buffer
 (`fakeram_256x128`). The die carries 64 tiles, and we build `L` = 2 lanes (`runs/l_choice.rst`).
 
-![lra_tile, cells coloured by unit](doc/images/lra_tile_units_pass5.png)
+![lra_tile, cells coloured by unit](doc/images/lra_tile_units_release.png)
 
-The picture is the final database of the fifth pass with each unit in its own colour and the
-routing left out (`flow/scripts/unit_picture.tcl`; `runs/pass5.rst`). The SRAM columns A0 to A2 and A3 with the activation buffer stand in the
-west, B3 with the base buffer and B0 to B2 in the east. The shrink lanes sit in the west channel,
+The picture is the final database of the release build with each unit in its own colour and the
+routing left out (`flow/scripts/unit_picture.tcl`, reduced to 1000 px; `runs/release.rst`). The
+SRAM columns A0 to A2 and A3 with the activation buffer stand in the west, B3 with the base buffer and B0 to B2 in the east. The shrink lanes sit in the west channel,
 the expand lanes in the east channel, and the weight-bus slice in its column at x = 92 um. Bus pins
 are on the west and east edges, ring pins north, and fill, miss and AXI pins south.
 
@@ -22,51 +22,68 @@ the top in `doc/integration.rst`. Run records are in `runs/` (`runs/README.rst` 
 
 ## Targets and results
 
-The figures are those of the fifth full pass (`runs/pass5.rst`): RTL of 9a02b60, synthesis to
-placement on 62681fc and the clock tree on from 5f92310, built from an empty build folder in a clean
-clone, sign-off by `make signoff SIGNOFF_ARGS=--record` at c2258c4 (figures in `runs/signoff.csv`).
-Figures at the SS corner include scan flops, clock gates, 5% OCV and the 28 ps setup uncertainty.
+The figures are those of the release run (`runs/release.rst`): a clean clone of 4121c59 built from
+an empty build folder by `make signoff SIGNOFF_ARGS=--record`, signed off again at 6a56870 (`v1.0`)
+on the same build with the timing models that it wrote (figures in `runs/signoff.csv`). Figures at
+the SS corner include scan flops, clock gates, 5% OCV and the 28 ps setup uncertainty.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Cycles a token at rank 16, sustained | at most 512 (64·⌈16/L⌉ at L = 2) | 512 | pass 5, bench `workload` |
-| Cycles a token at rank 8, sustained | at most 256 (64·⌈8/L⌉ at L = 2) | 256 | pass 5, bench `workload` |
-| Bench runs | all pass | 16 of 16 items, and on the netlists (gatesim 24 of 24) | pass 5 |
-| Mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 | pass 5 branch, `make mutants` |
-| Line and branch coverage | 90% | 99.84% lines, 99.57% branches | pass 5 branch, `make coverage` |
-| Placed cells | about 50,000 (estimate of the requirements) | 68,533 synthesized | pass 5 |
-| Die area, fixed at RTL freeze | 34,581.0 to 34,581.4 um² | 34,581.2 um² | pass 5, `goals` |
-| SLVT share | at most 28% | 6.08% of cells | pass 5, ECO |
-| Routed setup at SS with OCV | no negative slack | +27.6 ps, outputs +7.9 ps | pass 5, `slack` |
-| Hold at FF | no negative slack | +6.8 ps | pass 5, `slack` |
-| Slew | 320 ps data, 60 ps clock at TT | no pin over; clock 29.7 ps | pass 5, `electrical`, `clocks` |
-| Port registers against the mean clock arrival | within 46.85 ps | 19.4 ps at SS | pass 5, `clocks` |
-| Routing, DRC, LVS | no marker | 0 router markers; DRC and LVS pass | pass 5 |
-| Static IR drop at the M8 feed points | at most 3% per rail | passes (`ir`) | pass 5 |
-| Power on the workload at TT | none stated | 97.2 mW (estimate, typical-only SRAM views) | pass 5, `power` |
+| Cycles a token at rank 16, sustained | at most 512 (64·⌈16/L⌉ at L = 2) | 512 | release, bench `workload` |
+| Cycles a token at rank 8, sustained | at most 256 (64·⌈8/L⌉ at L = 2) | 256 | release, bench `workload` |
+| Bench runs | all pass | 16 of 16 items, and on the netlists (gatesim 24 of 24) | release |
+| Mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 | release, `mutants` |
+| Line and branch coverage | 90% | 99.84% lines, 99.57% branches | release, `coverage` |
+| Placed cells | about 50,000 (estimate of the requirements) | 68,533 synthesized, 82,073 in the final database | release |
+| Die area, fixed at RTL freeze | 34,581.0 to 34,581.4 um² | 34,581.2 um² | release, `goals` |
+| SLVT share | at most 28% | 6.08% of cells | release, ECO and `check-slvt` |
+| Routed setup at SS with OCV | no negative slack | +31.1 ps, outputs +8.2 ps | release, `slack` |
+| Hold at FF | no negative slack | +6.8 ps | release, `slack` |
+| Slew | 320 ps data, 60 ps clock at TT | no pin over; clock 29.7 ps | release, `electrical`, `clocks` |
+| Port registers against the mean clock arrival | within 46.85 ps | 19.8 ps at SS | release, `clocks` |
+| Routing, DRC, LVS | no marker | 0 router markers; DRC and LVS pass | release |
+| Static IR drop at the M8 feed points | at most 3% per rail | VDD 1.55%, VSS 0.91% | release, `ir` |
+| Power on the workload at TT | none stated | 97.2 mW (estimate, typical-only SRAM views) | release, `power` |
 
-The own checks pass on the fifth pass's final database (`make checks`): scan shift through 12 chains
-(1,539 bits), four-state reset, SLVT 6.1%, one stage on 512 bus bits, the rank-vector read from 74
-address flops, the outline, and the views (abstract as the pin order and grid, 86 arcs a corner
-within 0.000 ps). Each selftest catches its bad input (`make check-selftest`, run at 4121c59).
+The own checks and their selftests pass on the release build (`make checks check-selftest`): scan
+shift through 12 chains (1,539 bits, and 467 wrong with `cfg_clk` at half rate, as it must fail),
+four-state reset, SLVT 6.1%, one stage on 512 bus bits, the rank-vector read from 74 address flops,
+the outline, and the views (abstract as the pin order and grid, 86 arcs a corner within 0.000 ps).
+Each selftest catches its bad input.
+
+## Release 1.0
+
+`v1.0` is the tag on 6a56870. What it hands to the top: the abstract and the SS, TT and FF timing
+models in `views/`, and from `make views` the GDS, the final netlist, its SPEF and the SDC of each
+mode, all from the release build, with the notes in `doc/integration.rst`.
+
+It is not signed off. Its sign-off ends SIGNOFF OPEN: 28 checks pass, and rtl stays open on its two
+`tool:` rows (below). The same run on 4121c59, the commit that the clean clone built, ended SIGNOFF
+FAIL only on `rebuilt`, because that build routed differently from the fifth pass that the
+committed timing models came from; 6a56870 commits the models of the release build. The cause was
+found in the scan stage, which deleted cells in an order that followed memory addresses; it is
+fixed on main after the tag, and no whole run has been made with the fix. A clean rebuild of
+`v1.0` can therefore route differently again and fail `rebuilt` (`runs/release.rst`).
+`signoff run --release` was not run, since the sign-off does not pass.
 
 ## State
 
-The design is not signed off. The fifth pass's sign-off, run again at 4121c59 with the views
-committed, ends SIGNOFF OPEN with 27 checks passing and only rtl open (`runs/pass5.rst`):
+The design is not signed off. What stands open:
 
 - rtl: two `tool:` rows. The check fails straight from synthesis for the RTL after freeze and passes
-  for the frozen RTL; run again at 4121c59 it gave the same figures (`runs/pass5.rst`). equiv and the
-  bench on the final netlist stand in.
-- No release is tagged: the release run on a clean checkout of one commit has not been made.
-- CI passes on a clean checkout (a724c3e: 3,291 s with detailed routing beside it; 7437049: 1,698 s)
-  against an aim of 20 minutes, because timing-driven global placement runs on about one core
+  for the frozen RTL; run again on the fifth pass and on the release build it gave the same
+  figures (2,402 registers; `runs/pass5.rst`). equiv and the bench on the final netlist stand in.
+- Repeatability: whether a whole run now repeats byte for byte, with the scan stage in name order,
+  has not been checked.
+- CI passes on a clean checkout (4121c59: 2,401 s; a724c3e: 3,291 s with detailed routing beside
+  it) against an aim of 20 minutes, because timing-driven global placement runs on about one core
   (`runs/ci_time.rst`).
 - Two mutants survive on argued invariants, each asserted on every bench run.
 
 Closed: specification, interface (every case where requests meet has an outcome and a bench case or
 bound assertion), integration notes, review table, protocol models, reference model and bench,
-five full passes with run records, stages redone by content, hand-off views with their own check.
+five full passes and the release run with run records, stages redone by content, hand-off views
+with their own check, release 1.0.
 
 ## RTL freeze
 
@@ -116,6 +133,7 @@ script and constraint file that the stage reads, and the make settings that chan
 (`FLOW_THREADS`, `ROUTE_SETUP_MISS`, `FLOW_ECO`, the barred cells, the kit's library and LEF paths).
 The record is replaced only when its content differs, and a stage is redone when its record or the
 previous stage's output is newer than its own output. An empty build folder rebuilds every stage in
-order. The thread count is part of the record because a run repeats exactly only at the same count.
+order. The thread count is part of the record because a run can repeat exactly only at the same count; the
+release run found a stage that did not repeat at any count (`runs/release.rst`).
 `make -n` lists the stages that a real run would redo; it writes the records too and still calls
 ORFS through make in the synthesis line, so pass `FLOW_ORFS=true` for a dry run.
