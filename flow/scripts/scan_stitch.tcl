@@ -370,7 +370,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $chain_file
 
 # Ties left without a load
-foreach inst [lsort -unique $released_ties] {
+# Taken in name order. Sorted as handles they followed memory addresses, and two
+# runs on the same placed database wrote databases whose object lists differed
+# (runs/release.rst); in name order five runs wrote the same bytes.
+set tie_names {}
+foreach inst $released_ties {
+  dict set tie_names [$inst getName] $inst
+}
+foreach name [lsort [dict keys $tie_names]] {
+  set inst [dict get $tie_names $name]
   set used 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
