@@ -58,11 +58,11 @@ models in `views/`, and from `make views` the GDS, the final netlist, its SPEF a
 mode, all from the release build, with the notes in `doc/integration.rst`.
 
 It is not signed off. Its sign-off ends SIGNOFF OPEN: 28 checks pass, and rtl stays open on its two
-`tool:` rows (below). The same run on 4121c59, the commit that the clean clone built, ended SIGNOFF
-FAIL only on `rebuilt`, because that build routed differently from the fifth pass that the
-committed timing models came from; 6a56870 commits the models of the release build. The cause was
-found in the scan stage, which deleted cells in an order that followed memory addresses; it is
-fixed on main after the tag, and no whole run has been made with the fix. A clean rebuild of
+`tool:` rows (below). The same run on 4121c59, the commit that the clean clone built, failed on
+`rebuilt` as well, because that build routed differently from the fifth pass that the committed
+timing models came from; 6a56870 commits the models of the release build. The two builds' databases
+first differ after the scan stage, which deleted cells in an order that followed memory addresses;
+that order is fixed on main after the tag, and no whole run has been made with the fix. A clean rebuild of
 `v1.0` can therefore route differently again and fail `rebuilt` (`runs/release.rst`).
 `signoff run --release` was not run, since the sign-off does not pass.
 
