@@ -56,12 +56,19 @@ track assignment was the first step whose result differed (34,454 vertical wires
 and the routing, the ECO's swaps and the port timing followed it.
 
 The scan stage was run seven times more on this build's placed database: twice with the script of
-4121c59, whose two outputs differed from each other and from both builds, and five times with the
+4121c59, whose two outputs differed from each other (and the first from both builds), and five times with the
 tied-off cells deleted in name order, whose outputs were byte for byte the same. The stage deleted
 the tie cells that it had released in the order of their Tcl handles, which follows memory
 addresses, so the order of the database's object lists changed from run to run. The name order is
 in ``flow/scripts/scan_stitch.tcl`` after the release. No whole run has been made with it, so it is
 not known whether the later stages repeat byte for byte as well.
+
+After the fix (3c70ee0), two clones each ran the scan, clock-tree and global-route stages from this
+build's placement, side by side at 8 threads. Their scan and clock-tree databases were the same
+byte for byte. Their global-route databases differed in 162 bytes, with the same log, the same
+figures (+6.6 ps setup, +13.9 ps hold) and the same DEF, which is also the release build's. So the
+global-route stage still leaves some object order to chance; it was not traced further, and
+detailed routing was not run on these databases.
 
 Views from this build, and the sign-off of 6a56870
 --------------------------------------------------
@@ -118,5 +125,5 @@ Not run
 -------
 
 - ``signoff run signoff/lra_tile.toml --release``: the sign-off does not pass while rtl is open.
-- A whole run with the name-ordered scan stage.
+- A whole run with the name-ordered scan stage, and the cause of the global-route difference.
 - A clean clone of 6a56870 built from an empty folder: the build above is that of 4121c59.

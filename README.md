@@ -73,10 +73,11 @@ The design is not signed off. What stands open:
 - rtl: two `tool:` rows. The check fails straight from synthesis for the RTL after freeze and passes
   for the frozen RTL; run again on the fifth pass and on the release build it gave the same
   figures (2,402 registers; `runs/pass5.rst`). equiv and the bench on the final netlist stand in.
-- Repeatability: whether a whole run now repeats byte for byte, with the scan stage in name order,
-  has not been checked.
-- CI passes on a clean checkout (4121c59: 2,401 s; a724c3e: 3,291 s with detailed routing beside
-  it) against an aim of 20 minutes, because timing-driven global placement runs on about one core
+- Repeatability: with the scan stage in name order, scan and clock tree repeat byte for byte, but
+  two global routes from the same placement differed in 162 bytes of the database (same DEF and
+  figures); its cause was not traced, and no whole run has been repeated (`runs/release.rst`).
+- CI passes on a clean checkout (3c70ee0: 2,163 s with two flow runs beside it; 4121c59: 2,401 s)
+  against an aim of 20 minutes, because timing-driven global placement runs on about one core
   (`runs/ci_time.rst`).
 - Two mutants survive on argued invariants, each asserted on every bench run.
 
