@@ -65,9 +65,11 @@ unit-picture: $(FLOW_PLACED)
 # checks take the other cores at a lower priority and are done long before
 # placement ends. FLOW_THREADS stays at 8 because the stage records hold it.
 # All targets stay in one make, so that a failing check stops the flow at the
-# next stage.
+# next stage. Mutants run on 3 cores: at 8, beside a detailed route, one
+# mutant's bench failed to start with "Text file busy" (runs/ci_time.rst),
+# and at 3 they still end long before placement.
 CI_JOBS ?= 7
-CI_SETTINGS = CI_NICE="nice -n 5" UNIT_JOBS=2 BENCH_JOBS=2 MUTANTS_JOBS=8 COVERAGE_JOBS=3
+CI_SETTINGS = CI_NICE="nice -n 5" UNIT_JOBS=2 BENCH_JOBS=2 MUTANTS_JOBS=3 COVERAGE_JOBS=3
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-targets $(CI_SETTINGS)

@@ -5,7 +5,7 @@ CI with its targets side by side
 minutes) came on top of the flow chain. The Makefile now starts the flow chain and the function
 checks together under ``make -j 7``, and ``early`` and ``check-floorplan`` together once the
 placed database is there. The function checks run at ``nice 5`` on 2 (unit benches), 2 (bench),
-8 (mutants) and 3 (coverage) cores. Synthesis is on one core for most of its run, and at equal
+3 (mutants; 8 until the change below) and 3 (coverage) cores. Synthesis is on one core for most of its run, and at equal
 priority the checks slowed its Yosys run from 3:08 to 5:40 in a trial. The flow keeps
 ``FLOW_THREADS`` = 8, which its stage records hold.
 
@@ -58,11 +58,58 @@ What could not be made faster
 -----------------------------
 
 - Placement sets the CI time. Timing-driven global placement runs on little more than one core
-  for most of its 31 to 34 minutes here, and its script, settings and thread count are part of
-  the flow's records, so they were left alone. Earlier CI runs put the whole run at 1,698 s, so the
+  for most of its 31 to 34 minutes here (20 minutes in the rebuild of 9182586, below), and its
+  script, settings and thread count are part of the flow's records, so they were left alone. Earlier CI runs put the whole run at 1,698 s, so the
   placement time moves a good deal with the load beside it.
 - ``early`` took 164.8 s with ``-j 6`` against 163.2 s without, so it keeps the default.
 - ``check-floorplan`` runs on one thread for 111 s, all of it beside ``early``.
+
+Where placement spends its time
+-------------------------------
+
+The placement log of the rebuild of 9182586 (``runs/rebuild.rst``) was sampled every 15 s. The
+stage took 20 minutes there, from 22:33 to 22:53 UTC, with two synthesis runs, three rtl checks
+and the copy below beside it, and gave the figures above again (+0.5 ps, 17,502 um2). Global placement stops twice for
+its timing-driven step, at overflow 0.63 and 0.19 (``GPL-0100``). Each step runs repair_design and
+then a pass that removes and reinserts buffers pin by pin (its CPU use was not measured):
+
+=========================================== ============ =====================================
+Part                                        Time         Log
+=========================================== ============ =====================================
+initial and Nesterov placement to 0.63      about 1 min  ``GPL-0005`` to iteration 180
+first timing-driven step                    10 min 30 s  repair_design, then 61,268 pins at about
+                                                         6,100 pins in 1.5 min; 9,392 buffers out,
+                                                         2,233 in
+Nesterov placement with routability to 0.19 2 min 30 s   ``GPL-0038`` to iteration 2314
+second timing-driven step                   2 min 30 s   ``GPL-0100`` iteration 2/2, to
+                                                         ``GPL-1001`` at iteration 2385
+port buffers, repair, legalization, reports 3 min        ``RSZ-0038``, ``Design area``
+=========================================== ============ =====================================
+
+A copy of the stage with ``-keep_resize_below_overflow 0``, so that each timing-driven step is
+virtual, was started beside it on the same floorplan in a scratch folder. It ran the same buffer
+pass at the same pace (36,600 pins after 12 minutes) and was stopped there: the option does not
+remove the pass, and it would change the placement. The step can be cut only by a setting that
+changes the placement that every later stage starts from, so that is left to a run that repeats
+the whole flow.
+
+Mutants on three cores
+----------------------
+
+``.ci/run`` on a clean clone of 9182586 (``env -i PATH=$PATH HOME=$(mktemp -d) ./.ci/run``) failed
+after 117 s, while the rebuild's detailed route ran beside it on 8 threads::
+
+    ERROR mutants      0 of 1 items passed, 55 s
+            error run: the bench did not start: prlimit: failed to execute .../build/signoff/mutants/mutants/bench1/test=mid_fill.sh: Text file busy
+
+The sign-off's own runner wrote that bench script and could not start it, which is a race inside
+the tool, not a result of the bench; the same target passed at 8 jobs in the CI runs of 3c70ee0 and 9182586.
+CI now gives the mutants 3 jobs, so that fewer of the runner's starts overlap; that this lowers
+the chance of the race is reasoned, not measured. At 3 jobs, in the same conditions (a clean clone
+with the change, the detailed route beside it), ``mutants`` passed in 270 s, 2 of 2 items, and
+ended long before placement. That whole ``.ci/run`` passed in 1,863 s: synthesis and floorplan
+took 4 min 35 s, placement 25 min with the route beside it, and scan, ``early`` and
+``check-floorplan`` the last minute and a half.
 
 Not run
 -------
