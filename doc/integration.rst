@@ -231,7 +231,7 @@ Outline and pins
 
 The block is a rectangle 1.6 times wider than tall, fixed at RTL freeze as a die of
 234.576 x 147.420 um around a core of 232.416 x 145.260 um, with 1.08 um between them. The
-release build is on that outline (Measured figures, die area).
+release build and the rebuild of 9182586 are on that outline (Measured figures, die area).
 
 ========= ===== ===== ====================================================================
 Edge      Pins  Layer Contents
@@ -335,19 +335,20 @@ taken from them are estimates.
 Measured figures
 ----------------
 
-All figures come from the release run (run record ``runs/release.rst``), as its sign-off gave them
-at 6a56870, release 1.0 (figures in ``runs/signoff.csv``); the check or target that gave each is
-named beside it. Paths through the SRAMs are timed on typical-only views with
-twice the cell derate, so their slack is an estimate. The worst paths named here do not pass an
-SRAM.
+All figures come from the rebuild of 9182586 (run record ``runs/rebuild.rst``), as its sign-off
+gave them at 3916d14 with the timing models that it wrote (figures in ``runs/signoff.csv``); the
+check or target that gave each is named beside it. Release 1.0 gave the figures of the release
+build (``runs/release.rst``), which routed differently. Paths through the SRAMs are timed on
+typical-only views with twice the cell derate, so their slack is an estimate. The worst paths
+named here do not pass an SRAM.
 
 ===================== ========================================== ==================== ===========
 Figure                Value                                      Check or target      Estimate
 ===================== ========================================== ==================== ===========
-Setup slack at SS     +31.1 ps, outputs +8.2 ps                  ``slack``
+Setup slack at SS     +31.7 ps, outputs +10.5 ps                 ``slack``
                       (``wbus_out_data``)
-Hold slack at FF      +6.8 ps in both modes                      ``slack``
-Port registers        19.8 ps from the mean clock arrival at SS  ``clocks``
+Hold slack at FF      +6.5 ps in both modes                      ``slack``
+Port registers        19.7 ps from the mean clock arrival at SS  ``clocks``
                       (46.85 ps allowed), 0 of 2,068 ``core_clk``
                       port registers over
 Clock slew at TT      29.7 ps (60 ps allowed)                    ``clocks``

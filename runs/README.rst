@@ -318,3 +318,54 @@ that the stage does not give. Each record names the commit it ran on.
      - 0
      - 34,581.2 (die)
      - release.rst
+   * - rtl probe
+     - e2b021f, 9182586
+     - rtl check alone on floorplan databases (renamed frozen RTL passes; one-flop change fails)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - rebuild.rst
+   * - rebuild
+     - 9182586
+     - GDS, whole sign-off from a clean clone (FAIL: rebuilt; rtl tool rows open)
+     - +10.5 (outputs)
+     - 0.000
+     - 6.5
+     - 0
+     - 0
+     - 34,581.2 (die)
+     - rebuild.rst
+   * - rebuild signoff
+     - 3916d14
+     - whole sign-off on the rebuild (OPEN: rtl tool rows)
+     - +10.5 (outputs)
+     - 0.000
+     - 6.5
+     - 0
+     - 0
+     - 34,581.2 (die)
+     - rebuild.rst
+   * - CI
+     - 9182586
+     - ``.ci/run`` on a clean clone beside the rebuild's route (fail after 117 s: a mutant's bench
+       did not start, "Text file busy")
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ci_time.rst
+   * - CI
+     - 9182586 with the Makefile of 1b5f089
+     - ``.ci/run`` on a clean clone, mutants on 3 jobs (pass, 1,863 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ci_time.rst

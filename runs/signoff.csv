@@ -6,11 +6,11 @@ lra_tile,core_area_um2,33760.7
 lra_tile,die_area_um2,34581.2
 lra_tile,excepted_endpoints,4
 lra_tile,exceptions,4
-lra_tile,hold_slack_ns,0.006797
+lra_tile,hold_slack_ns,0.006469
 lra_tile,max_delays_ns,0.937
 lra_tile,period_ns,0.937
-lra_tile,power_mw,97.2333
-lra_tile,setup_slack_ns,0.008232
+lra_tile,power_mw,97.232
+lra_tile,setup_slack_ns,0.010503
 lra_tile,synth_cells,68533
 lra_tile,timed_endpoints,59045
-lra_tile,wire_length_um,652170
+lra_tile,wire_length_um,652079

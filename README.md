@@ -8,13 +8,14 @@ correction to the base output. It holds a 16-token queue, an eight-way adapter c
 `fakeram_256x64` banks, an activation buffer (`fakeram_256x64`) and a base buffer
 (`fakeram_256x128`). The die carries 64 tiles, and we build `L` = 2 lanes (`runs/l_choice.rst`).
 
-![lra_tile, cells coloured by unit](doc/images/lra_tile_units_release.png)
+![lra_tile, cells coloured by unit](doc/images/lra_tile_units_rebuild.png)
 
-The picture is the final database of the release build with each unit in its own colour and the
-routing left out (`flow/scripts/unit_picture.tcl`, reduced to 1000 px; `runs/release.rst`). The
-SRAM columns A0 to A2 and A3 with the activation buffer stand in the west, B3 with the base buffer and B0 to B2 in the east. The shrink lanes sit in the west channel,
-the expand lanes in the east channel, and the weight-bus slice in its column at x = 92 um. Bus pins
-are on the west and east edges, ring pins north, and fill, miss and AXI pins south.
+The picture is the final database of the rebuild of 9182586 with each unit in its own colour and
+the routing left out (`flow/scripts/unit_picture.tcl`, reduced to 1000 px; `runs/rebuild.rst`). The
+SRAM columns A0 to A2 and A3 with the activation buffer stand in the west, B3 with the base buffer
+and B0 to B2 in the east. The shrink lanes sit in the west channel, the expand lanes in the east
+channel, and the weight-bus slice in its column at x = 92 um. Bus pins are on the west and east
+edges, ring pins north, and fill, miss and AXI pins south.
 
 The specification is `doc/plan.rst`. The ports and registers are in `doc/interface.rst`, the review
 table in `doc/design_review.rst`, the protocol models in `doc/protocol_models.rst` and the notes for
@@ -22,69 +23,68 @@ the top in `doc/integration.rst`. Run records are in `runs/` (`runs/README.rst` 
 
 ## Targets and results
 
-The figures are those of the release run (`runs/release.rst`): a clean clone of 4121c59 built from
-an empty build folder by `make signoff SIGNOFF_ARGS=--record`, signed off again at 6a56870 (`v1.0`)
-on the same build with the timing models that it wrote (figures in `runs/signoff.csv`). Figures at
-the SS corner include scan flops, clock gates, 5% OCV and the 28 ps setup uncertainty.
+The figures are those of the rebuild of 9182586 (`runs/rebuild.rst`): a clean clone built from an
+empty build folder by `make signoff SIGNOFF_ARGS=--record`, signed off again at 3916d14 on the same
+build with the timing models that it wrote (figures in `runs/signoff.csv`). Figures at the SS
+corner include scan flops, clock gates, 5% OCV and the 28 ps setup uncertainty.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Cycles a token at rank 16, sustained | at most 512 (64·⌈16/L⌉ at L = 2) | 512 | release, bench `workload` |
-| Cycles a token at rank 8, sustained | at most 256 (64·⌈8/L⌉ at L = 2) | 256 | release, bench `workload` |
-| Bench runs | all pass | 16 of 16 items, and on the netlists (gatesim 24 of 24) | release |
-| Mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 | release, `mutants` |
-| Line and branch coverage | 90% | 99.84% lines, 99.57% branches | release, `coverage` |
-| Placed cells | about 50,000 (estimate of the requirements) | 68,533 synthesized, 82,073 in the final database | release |
-| Die area, fixed at RTL freeze | 34,581.0 to 34,581.4 um² | 34,581.2 um² | release, `goals` |
-| SLVT share | at most 28% | 6.08% of cells | release, ECO and `check-slvt` |
-| Routed setup at SS with OCV | no negative slack | +31.1 ps, outputs +8.2 ps | release, `slack` |
-| Hold at FF | no negative slack | +6.8 ps | release, `slack` |
-| Slew | 320 ps data, 60 ps clock at TT | no pin over; clock 29.7 ps | release, `electrical`, `clocks` |
-| Port registers against the mean clock arrival | within 46.85 ps | 19.8 ps at SS | release, `clocks` |
-| Routing, DRC, LVS | no marker | 0 router markers; DRC and LVS pass | release |
-| Static IR drop at the M8 feed points | at most 3% per rail | VDD 1.55%, VSS 0.91% | release, `ir` |
-| Power on the workload at TT | none stated | 97.2 mW (estimate, typical-only SRAM views) | release, `power` |
+| Cycles a token at rank 16, sustained | at most 512 (64·⌈16/L⌉ at L = 2) | 512 | rebuild, bench `workload` |
+| Cycles a token at rank 8, sustained | at most 256 (64·⌈8/L⌉ at L = 2) | 256 | rebuild, bench `workload` |
+| Bench runs | all pass | 16 of 16 items, and on the netlists (gatesim 24 of 24) | rebuild |
+| Mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 | rebuild, `mutants` |
+| Line and branch coverage | 90% | 99.84% lines, 99.57% branches | rebuild, `coverage` |
+| Placed cells | about 50,000 (estimate of the requirements) | 68,533 synthesized, 82,073 in the final database | rebuild |
+| Die area, fixed at RTL freeze | 34,581.0 to 34,581.4 um² | 34,581.2 um² | rebuild, `goals` |
+| SLVT share | at most 28% | 6.08% of cells | rebuild, ECO and `check-slvt` |
+| Routed setup at SS with OCV | no negative slack | +31.7 ps, outputs +10.5 ps | rebuild, `slack` |
+| Hold at FF | no negative slack | +6.5 ps | rebuild, `slack` |
+| Slew | 320 ps data, 60 ps clock at TT | no pin over; clock 29.7 ps | rebuild, `electrical`, `clocks` |
+| Port registers against the mean clock arrival | within 46.85 ps | 19.7 ps at SS | rebuild, `clocks` |
+| Routing, DRC, LVS | no marker | 0 router markers; DRC and LVS pass | rebuild |
+| Static IR drop at the M8 feed points | at most 3% per rail | VDD 1.55%, VSS 0.91% | rebuild, `ir` |
+| Power on the workload at TT | none stated | 97.2 mW (estimate, typical-only SRAM views) | rebuild, `power` |
 
-The own checks and their selftests pass on the release build (`make checks check-selftest`): scan
+The own checks and their selftests pass on this build (`make checks check-selftest`): scan
 shift through 12 chains (1,539 bits, and 467 wrong with `cfg_clk` at half rate, as it must fail),
 four-state reset, SLVT 6.1%, one stage on 512 bus bits, the rank-vector read from 74 address flops,
 the outline, and the views (abstract as the pin order and grid, 86 arcs a corner within 0.000 ps).
 Each selftest catches its bad input.
 
-## Release 1.0
-
-`v1.0` is the tag on 6a56870. What it hands to the top: the abstract and the SS, TT and FF timing
-models in `views/`, and from `make views` the GDS, the final netlist, its SPEF and the SDC of each
-mode, all from the release build, with the notes in `doc/integration.rst`.
-
-It is not signed off. Its sign-off ends SIGNOFF OPEN: 28 checks pass, and rtl stays open on its two
-`tool:` rows (below). The same run on 4121c59, the commit that the clean clone built, failed on
-`rebuilt` as well, because that build routed differently from the fifth pass that the committed
-timing models came from; 6a56870 commits the models of the release build. The two builds' databases
-first differ after the scan stage, which deleted cells in an order that followed memory addresses;
-that order is fixed on main after the tag, and no whole run has been made with the fix. A clean rebuild of
-`v1.0` can therefore route differently again and fail `rebuilt` (`runs/release.rst`).
-`signoff run --release` was not run, since the sign-off does not pass.
-
 ## State
 
-The design is not signed off. What stands open:
+The design is not signed off. The sign-off at 3916d14 ends SIGNOFF OPEN: 28 checks pass, and rtl stays open on its
+two `tool:` rows. What stands open:
 
 - rtl: two `tool:` rows. The check fails straight from synthesis for the RTL after freeze and passes
-  for the frozen RTL; run again on the fifth pass and on the release build it gave the same
-  figures (2,402 registers; `runs/pass5.rst`). equiv and the bench on the final netlist stand in.
-- Repeatability: with the scan stage in name order, scan and clock tree repeat byte for byte, but
-  two global routes from the same placement differed in 162 bytes of the database (same DEF and
-  figures); its cause was not traced, and no whole run has been repeated (`runs/release.rst`).
-- CI passes on a clean checkout (3c70ee0: 2,163 s with two flow runs beside it; 4121c59: 2,401 s)
-  against an aim of 20 minutes, because timing-driven global placement runs on about one core
+  for the frozen RTL, also with a signal renamed; a change of function in one module, down to one
+  register, makes it fail in modules that the change does not touch, while all 859 outputs are
+  proved equal (2,402 registers on this build; `runs/rebuild.rst`, `runs/pass5.rst`). equiv and the
+  bench on the final netlist stand in.
+- Repeatability: a second clean build of 3916d14 runs to find whether a clean checkout repeats the
+  committed timing models (`runs/rebuild.rst`). In the rebuild, a second global route from its
+  clock-tree database was the same byte for byte; detailed routing has not been repeated.
+- CI passes on a clean checkout, with the mutants on 3 cores after one run at 8 failed to start a
+  bench ("Text file busy", a race in the sign-off's runner): 1,863 s with a detailed route beside
+  it, against an aim of 20 minutes, because timing-driven global placement takes 20 minutes or more
   (`runs/ci_time.rst`).
 - Two mutants survive on argued invariants, each asserted on every bench run.
 
 Closed: specification, interface (every case where requests meet has an outcome and a bench case or
 bound assertion), integration notes, review table, protocol models, reference model and bench,
-five full passes and the release run with run records, stages redone by content, hand-off views
-with their own check, release 1.0.
+five full passes, the release run and the rebuild with run records, stages redone by content,
+hand-off views with their own check, release 1.0.
+
+## Release 1.0
+
+`v1.0` is the tag on 6a56870, from the release build of 4121c59 (`runs/release.rst`). It handed
+the abstract and the SS, TT and FF timing models in `views/`, and from `make views` the GDS, the
+final netlist, its SPEF and the SDC of each mode, with the notes in `doc/integration.rst`. Its
+sign-off ended SIGNOFF OPEN, with rtl open on its two `tool:` rows; `signoff run --release` was not
+run, since the sign-off does not pass. Its build and this rebuild share every stage's figures up to
+global routing and route differently after it, because the scan stage's deletion order changed
+on main after the tag (3c70ee0); the timing models in `views/` are now this rebuild's.
 
 ## RTL freeze
 
