@@ -54,8 +54,8 @@ Each selftest catches its bad input.
 
 ## State
 
-The design is not signed off. The sign-off at 3916d14 ends SIGNOFF OPEN: 28 checks pass, and rtl stays open on its
-two `tool:` rows. What stands open:
+The design is not signed off. The sign-off at 3916d14 ends SIGNOFF OPEN: 28 checks pass, and rtl
+stays open on its two `tool:` rows. What stands open:
 
 - rtl: two `tool:` rows. The check fails straight from synthesis for the RTL after freeze and passes
   for the frozen RTL, also with a signal renamed; a change of function in one module, down to one
