@@ -348,6 +348,17 @@ that the stage does not give. Each record names the commit it ran on.
      - 0
      - 34,581.2 (die)
      - rebuild.rst
+   * - clean rebuild
+     - 3916d14
+     - GDS, whole sign-off from a second clean clone (OPEN: rtl tool rows); every database and
+       view the same as the rebuild's
+     - +10.5 (outputs)
+     - 0.000
+     - 6.5
+     - 0
+     - 0
+     - 34,581.2 (die)
+     - rebuild.rst
    * - CI
      - 9182586
      - ``.ci/run`` on a clean clone beside the rebuild's route (fail after 117 s: a mutant's bench

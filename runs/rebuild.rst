@@ -1,9 +1,9 @@
 Rebuild of 9182586
 ==================
 
-The machine of the earlier runs was replaced, so nothing of their build folders was left. This run
-built ``lra_tile`` from a clean clone of 9182586, the first commit whose whole flow has the scan
-stage in name order, with an empty build folder, by ``make signoff SIGNOFF_ARGS=--record`` at the
+No build folder of the earlier runs was left on this machine. This run built ``lra_tile`` from a
+clean clone of 9182586, whose flow has the scan stage in name order (since 3c70ee0) and which no
+whole run had built before, with an empty build folder, by ``make signoff SIGNOFF_ARGS=--record`` at the
 Makefile's defaults (``NUM_CORES`` = 8, ``FLOW_THREADS`` = 8). The clone sat beside the project's
 own folder, so the lock was compared too. It started at 22:29 UTC.
 
@@ -107,9 +107,40 @@ route from the same database was started once the final stage had begun, and was
 memory watchdog after 14 minutes, when the sign-off beside it left less than 4 GB free; it gave no
 result.
 
-A second clean clone, of 3916d14, started the whole ``make signoff SIGNOFF_ARGS=--record`` from an
-empty build folder at 00:44 UTC, to find whether a clean checkout repeats this build and its
-committed timing models. It had not ended when this record was written.
+A second clean clone, of 3916d14, ran the whole ``make signoff SIGNOFF_ARGS=--record`` from an
+empty build folder, from 00:44 UTC, beside the sign-off of 3916d14 above for its first half hour.
+Each of its outputs was compared with this build's by ``cmp``:
+
+================================================= ================================================
+Output                                            Against this build
+================================================= ================================================
+``1_synth.v``                                     the same but for the clone's folder name in the
+                                                  ``src`` attributes (no other line differs once
+                                                  the name is replaced)
+floorplan, placement, global placement, scan      the same byte for byte, and the same scan chains
+clock tree, global route                          the same byte for byte
+detailed route, ECO, final database and DEF       the same byte for byte
+abstract, SS, TT and FF timing models, netlist,   the same byte for byte
+functional SDC
+SPEF                                              only the ``*DATE`` line differs
+GDS                                               1,206 bytes differ: of its 12,893,562 records
+                                                  only the time stamps (the library's BGNLIB and
+                                                  200 BGNSTR records) differ
+================================================= ================================================
+
+Its sign-off of 3916d14 from the clean checkout ended as the one above, with the same figures in
+``runs/signoff.csv``, and ``make checks check-selftest`` passed; the whole run took 2 h 12 min, at
+most 31.3 GB resident::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    OPEN  rtl          4 of 6 items passed, 1018 s
+    SIGNOFF OPEN lra_tile (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+
+So with the scan stage in name order the whole flow repeated, at 8 threads, from an empty build
+folder in another clone, and ``make signoff`` on a clean checkout of 3916d14 leaves open only the
+rtl rows of ``signoff/pending``. Two builds are one sample; the global-route difference of the
+earlier trial shows that a stage can still differ on another run.
 
 The rtl check
 -------------
@@ -146,3 +177,12 @@ flops (``grep`` of both ``1_synth.v``) and passes. The check's last ABC call ran
 the failing ones (``abc.log`` in its folder); what sets the limit was not looked into, since the
 check is the tool's own. The rows stay ``tool:`` rows with these figures; equiv (synthesized
 against final netlist) and the bench on the final netlist stand in, as before.
+
+Not run
+-------
+
+- ``signoff run signoff/lra_tile.toml --release``: the sign-off does not pass while rtl is open.
+- A third build, or a build at another thread count; the cause of the earlier global-route
+  difference.
+- The rtl probe did not look into the check's own steps beyond the files in its folder, and no
+  variant of the shrink lane's change was tried alone this time.

@@ -25,7 +25,8 @@ the top in `doc/integration.rst`. Run records are in `runs/` (`runs/README.rst` 
 
 The figures are those of the rebuild of 9182586 (`runs/rebuild.rst`): a clean clone built from an
 empty build folder by `make signoff SIGNOFF_ARGS=--record`, signed off again at 3916d14 on the same
-build with the timing models that it wrote (figures in `runs/signoff.csv`). Figures at the SS
+build with the timing models that it wrote (figures in `runs/signoff.csv`). A second clean clone,
+of 3916d14, built the same databases and gave the same sign-off and figures. Figures at the SS
 corner include scan flops, clock gates, 5% OCV and the 28 ps setup uncertainty.
 
 | Target | Bar | Measured | Run |
@@ -62,9 +63,11 @@ stays open on its two `tool:` rows. What stands open:
   register, makes it fail in modules that the change does not touch, while all 859 outputs are
   proved equal (2,402 registers on this build; `runs/rebuild.rst`, `runs/pass5.rst`). equiv and the
   bench on the final netlist stand in.
-- Repeatability: a second clean build of 3916d14 runs to find whether a clean checkout repeats the
-  committed timing models (`runs/rebuild.rst`). In the rebuild, a second global route from its
-  clock-tree database was the same byte for byte; detailed routing has not been repeated.
+- Repeatability: a second clean build, of 3916d14, repeated every database and view of the rebuild
+  byte for byte (the GDS and SPEF but for their time stamps), and its `make signoff` from the clean
+  checkout ended SIGNOFF OPEN in the same way. Two builds are one sample, and in an earlier trial
+  two global routes from one clock tree differed in 162 bytes for a cause not found
+  (`runs/rebuild.rst`, `runs/release.rst`).
 - CI passes on a clean checkout, with the mutants on 3 cores after one run at 8 failed to start a
   bench ("Text file busy", a race in the sign-off's runner): 1,863 s with a detailed route beside
   it, against an aim of 20 minutes, because timing-driven global placement takes 20 minutes or more
