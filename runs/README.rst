@@ -380,3 +380,13 @@ that the stage does not give. Each record names the commit it ran on.
      - \-
      - \-
      - ci_time.rst
+   * - CI
+     - a4ab444
+     - ``.ci/run`` on a clean clone, nothing beside it (pass, 1,655 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ci_time.rst

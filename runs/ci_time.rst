@@ -111,6 +111,10 @@ ended long before placement. That whole ``.ci/run`` passed in 1,863 s: synthesis
 took 4 min 35 s, placement 25 min with the route beside it, and scan, ``early`` and
 ``check-floorplan`` the last minute and a half.
 
+``.ci/run`` on a clean clone of a4ab444 then passed in 1,655 s with nothing else running: synthesis
+and floorplan to 3 min 22 s, placement 22 min 31 s, and scan, ``early`` and ``check-floorplan``
+the last 6 min 10 s; ``mutants`` passed in 239 s on its 3 jobs.
+
 Not run
 -------
 
@@ -119,4 +123,4 @@ Not run
 - The whole run above used the sub-make form, with the same priorities, job counts and cores. The
   one-make form was checked by ``make -n ci`` and by the failing trial, but no whole ``.ci/run``
   was timed on it.
-- No run was made on an idle machine, so the 20 minutes that CI aims at were not reached here.
+- The 20 minutes that CI aims at were not reached: 1,655 s on an idle machine (a4ab444).

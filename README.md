@@ -69,9 +69,9 @@ stays open on its two `tool:` rows. What stands open:
   two global routes from one clock tree differed in 162 bytes for a cause not found
   (`runs/rebuild.rst`, `runs/release.rst`).
 - CI passes on a clean checkout, with the mutants on 3 cores after one run at 8 failed to start a
-  bench ("Text file busy", a race in the sign-off's runner): 1,863 s with a detailed route beside
-  it, against an aim of 20 minutes, because timing-driven global placement takes 20 minutes or more
-  (`runs/ci_time.rst`).
+  bench ("Text file busy", a race in the sign-off's runner): 1,655 s on a4ab444 with nothing
+  beside it, against an aim of 20 minutes, because timing-driven global placement takes 20 minutes
+  or more (`runs/ci_time.rst`).
 - Two mutants survive on argued invariants, each asserted on every bench run.
 
 Closed: specification, interface (every case where requests meet has an outcome and a bench case or
