@@ -68,8 +68,13 @@ unit-picture: $(FLOW_PLACED)
 # next stage. Mutants run on 3 cores: at 8, beside a detailed route, one
 # mutant's bench failed to start with "Text file busy" (runs/ci_time.rst),
 # and at 3 they still end long before placement.
+# CI places without the timing-driven steps (FLOW_PLACE_TIMING=0, flow/flow.mk):
+# early and check-floorplan judge constraints, taps, the floorplan and the scan
+# chains, not slack, and those steps took 20 of CI's 27 minutes
+# (runs/ci_time.rst). make place, make signoff and the product keep them.
 CI_JOBS ?= 7
-CI_SETTINGS = CI_NICE="nice -n 5" UNIT_JOBS=2 BENCH_JOBS=2 MUTANTS_JOBS=3 COVERAGE_JOBS=3
+CI_SETTINGS = CI_NICE="nice -n 5" UNIT_JOBS=2 BENCH_JOBS=2 MUTANTS_JOBS=3 COVERAGE_JOBS=3 \
+  FLOW_PLACE_TIMING=0
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-targets $(CI_SETTINGS)

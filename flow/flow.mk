@@ -101,10 +101,18 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(call flow_record,floorp
 	export FLOW_NETLIST=$< FLOW_OUTPUT=$@; $(FLOW_RUN) $(FLOW_SCRIPTS)/floorplan.tcl $(call flow_log,2_floorplan)
 
 # Placement: global placement, port buffers, repair, legalization
+# FLOW_PLACE_TIMING=0 leaves out the timing-driven steps of placement (the
+# timing-driven global placement and the setup repair). That is for CI alone,
+# whose checks of the placed database (early and check-floorplan) judge
+# constraints, taps, the floorplan and the scan chains, not slack; the product
+# is placed with 1. The setting is part of the stage record, so a database
+# placed with 0 is never taken for the product's.
 FLOW_PLACE_TCL := $(addprefix $(FLOW_SCRIPTS)/,load.tcl place.tcl wbus_column.tcl report.tcl)
+FLOW_PLACE_TIMING ?= 1
+export FLOW_PLACE_TIMING
 
 inputs_place = $(FLOW_PLACE_TCL) $(FLOW_SDC)
-settings_place = $(FLOW_STAGE_SETTINGS)
+settings_place = $(FLOW_STAGE_SETTINGS) FLOW_PLACE_TIMING
 
 $(FLOW_BUILD)/3_1_place.odb: $(FLOW_BUILD)/2_floorplan.odb $(call flow_record,place)
 	export FLOW_INPUT=$< FLOW_OUTPUT=$@; $(FLOW_RUN) $(FLOW_SCRIPTS)/place.tcl $(call flow_log,3_1_place)

@@ -11,8 +11,14 @@ source $scripts/wbus_column.tcl
 # The cells fill about a third of the room between the SRAM columns, so the
 # target density is kept near the lanes' own and the placer is left to
 # spread what the routing estimate asks for.
-global_placement -timing_driven -routability_driven -density 0.55 \
-  -pad_left 1 -pad_right 1
+# FLOW_PLACE_TIMING=0 (CI only, flow/flow.mk) leaves out the two timing-driven
+# steps, -timing_driven here and the setup repair below.
+set timing_driven [expr {$::env(FLOW_PLACE_TIMING) ne "0"}]
+set placement_options {-routability_driven -density 0.55 -pad_left 1 -pad_right 1}
+if {$timing_driven} {
+  set placement_options [linsert $placement_options 0 -timing_driven]
+}
+global_placement {*}$placement_options
 write_db [file rootname $::env(FLOW_OUTPUT)]_global.odb
 
 # Port buffers
@@ -35,7 +41,9 @@ estimate_parasitics -placement
 
 # Electrical and setup repair
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 100
-repair_timing -setup -setup_margin 0 -repair_tns 100
+if {$timing_driven} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
