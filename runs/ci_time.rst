@@ -115,6 +115,55 @@ took 4 min 35 s, placement 25 min with the route beside it, and scan, ``early`` 
 and floorplan to 3 min 22 s, placement 22 min 31 s, and scan, ``early`` and ``check-floorplan``
 the last 6 min 10 s; ``mutants`` passed in 239 s on its 3 jobs.
 
+CI placement without the timing-driven steps
+--------------------------------------------
+
+The two checks that CI runs on the placed database judge no slack: ``early`` runs lock, sdc,
+constrained, exceptions and the tap rule with ideal clocks (``signoff help early``), and
+``check-floorplan`` holds the outline, utilization, SRAM columns, pins and scan chains to their
+targets. The timing-driven steps of placement, which took 20 of CI's 27 minutes, change none of
+what they judge but the exact cells and places. CI now places with ``FLOW_PLACE_TIMING=0``
+(eb9395d): global placement without ``-timing_driven`` and no ``repair_timing -setup``; port
+buffers, tie cells, ``repair_design``, legalization, the checks of the placement script and scan
+stitching stay. The setting is part of the placement stage's record, so a database placed with it
+is never taken for the product's, and ``make place`` and ``make signoff`` keep both steps. No check
+is left out of CI.
+
+Trials on the floorplan database of the second clean build of 3916d14 (the same synthesized
+netlist and floorplan), each placement on 8 threads with the sign-off's rtl runs beside it:
+
+=================================================== =========== =========== ==================
+Placement                                           Time        Setup WNS   Area, utilization
+=================================================== =========== =========== ==================
+product (rebuild of 9182586, ``runs/rebuild.rst``)  20 min      +0.5 ps     17,502 um2, 52%
+no ``-timing_driven``, with setup repair            19 min 43 s +1.3 ps     17,832 um2, 53%
+no ``-timing_driven``, no setup repair (CI)         8 min 1 s   -195.6 ps   17,824 um2, 53%
+=================================================== =========== =========== ==================
+
+Without the timing-driven placement the setup repair starts from -198 ps on 1,208 endpoints and
+takes the time back, so both steps are left out. Global placement alone takes about 1.5 minutes and
+``repair_design`` about 6.5. On the CI placement, ``check-floorplan`` met all targets (core
+utilization 52.8%, 11,145 scan flops, chains of 928 and 929) and ``early`` passed the same 47 items
+as on the placement of the CI run of a4ab444 (lock, 2 placement, 21 sdc, 19 constrained and 3
+exceptions items), with 59,041 timed endpoints against 59,045 there.
+
+``.ci/run`` on a clean clone of eb9395d (``env -i PATH=$PATH HOME=$(mktemp -d) ./.ci/run``) passed
+in 763 s, while the release run of eb9395d (``runs/release_v1.rst``) went through synthesis,
+floorplan and placement beside it on 8 threads:
+
+======================================= ======================================
+Part                                    In the whole run
+======================================= ======================================
+synthesis                               0:00 to 1:54
+floorplan                               1:54 to 3:13
+placement (CI setting)                  3:13 to 11:20
+scan stitching                          11:20 to 11:26
+``early`` and ``check-floorplan``       11:26 to 12:43
+function checks                         done by 4:06 (``mutants`` 245 s on 3 jobs)
+======================================= ======================================
+
+Its placed database is byte for byte the one of the trial above.
+
 Not run
 -------
 
@@ -123,4 +172,6 @@ Not run
 - The whole run above used the sub-make form, with the same priorities, job counts and cores. The
   one-make form was checked by ``make -n ci`` and by the failing trial, but no whole ``.ci/run``
   was timed on it.
-- The 20 minutes that CI aims at were not reached: 1,655 s on an idle machine (a4ab444).
+- Before eb9395d the 20 minutes that CI aims at were not reached: 1,655 s on an idle machine
+  (a4ab444). Since eb9395d CI's placement is not the product's, so CI no longer shows that the
+  product's placement script runs through; ``make signoff`` does.

@@ -68,10 +68,8 @@ stays open on its two `tool:` rows. What stands open:
   checkout ended SIGNOFF OPEN in the same way. Two builds are one sample, and in an earlier trial
   two global routes from one clock tree differed in 162 bytes for a cause not found
   (`runs/rebuild.rst`, `runs/release.rst`).
-- CI passes on a clean checkout, with the mutants on 3 cores after one run at 8 failed to start a
-  bench ("Text file busy", a race in the sign-off's runner): 1,655 s on a4ab444 with nothing
-  beside it, against an aim of 20 minutes, because timing-driven global placement takes 20 minutes
-  or more (`runs/ci_time.rst`).
+- CI runs the mutants on 3 cores, after one run at 8 failed to start a bench ("Text file busy", a
+  race in the sign-off's runner); that 3 makes the race less likely is reasoned, not measured.
 - Two mutants survive on argued invariants, each asserted on every bench run.
 
 Closed: specification, interface (every case where requests meet has an outcome and a bench case or
@@ -105,7 +103,7 @@ protocol models (`make model`) need the Debian package `rumur`, which the target
 
 | Target | What it does |
 |---|---|
-| `make ci` | What `.ci/run` runs: the flow chain to `early` and `check-floorplan` beside the function checks |
+| `make ci` | What `.ci/run` runs: the flow chain to `early` and `check-floorplan` (placed without its timing-driven steps) beside the function checks |
 | `make test-model` | Self-test of the reference model (`model/test_model.py`) |
 | `make test-unit` | Unit benches of the arithmetic units and the rank-vector file at L = 2 and 4 |
 | `make cases` | Writes the bench's stimulus and expected results into `tests/cases/` from the model |
@@ -127,8 +125,12 @@ Build results go to `build/`. Open items stand in `signoff/pending` and `tb/pend
 another at `FLOW_THREADS` = 8, then `early` and `check-floorplan` run together. Beside them, the
 model self-test, unit benches, bench, mutants and coverage run at `nice 5` so that synthesis keeps
 its core, with their cores set by `CI_SETTINGS` in the Makefile. When one target fails, make starts no
-further target, lets the running ones end and exits non-zero. Placement sets the CI time, because
-the other targets are done before it ends (`runs/ci_time.rst`).
+further target, lets the running ones end and exits non-zero. CI places with `FLOW_PLACE_TIMING=0`:
+without timing-driven global placement and setup repair, which judge nothing that `early` and
+`check-floorplan` look at and took 20 of its 27 minutes. That placement is not the product's; the
+setting is in the stage record, and `make place` and `make signoff` place the product with both
+steps. `.ci/run` passed in 763 s on a clean clone of eb9395d, with the release run's first stages
+beside it (`runs/ci_time.rst`).
 
 Each flow stage and hand-off view is redone when the content of its inputs changes, not their
 dates, so a fresh checkout with `build/` in place redoes nothing. Before a stage is considered, make
