@@ -390,3 +390,34 @@ that the stage does not give. Each record names the commit it ran on.
      - \-
      - \-
      - ci_time.rst
+   * - place_no_td
+     - eb9395d (trial on the floorplan of 3916d14)
+     - placement without ``-timing_driven``, with setup repair (19 min 43 s)
+     - +1.3
+     - 0.000
+     - \-
+     - \-
+     - \-
+     - 17,832
+     - ci_time.rst
+   * - place_ci
+     - eb9395d (trial on the floorplan of 3916d14)
+     - placement with ``FLOW_PLACE_TIMING=0``, as CI places (8 min 1 s); early and
+       check-floorplan pass
+     - -195.6
+     - -74.521
+     - \-
+     - \-
+     - \-
+     - 17,824
+     - ci_time.rst
+   * - CI
+     - eb9395d
+     - ``.ci/run`` on a clean clone, the release run's first stages beside it (pass, 763 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ci_time.rst
