@@ -421,3 +421,15 @@ that the stage does not give. Each record names the commit it ran on.
      - \-
      - \-
      - ci_time.rst
+   * - release 1.0
+     - eb9395d
+     - GDS, views and whole sign-off from a clean clone and an empty build folder (OPEN: rtl tool
+       rows); every database and view the same as the rebuild's but the global-route database (99
+       bytes, same guides)
+     - +10.5 (outputs)
+     - 0.000
+     - 6.5
+     - 0
+     - 0
+     - 34,581.2 (die)
+     - release_v1.rst

@@ -10,7 +10,8 @@ correction to the base output. It holds a 16-token queue, an eight-way adapter c
 
 ![lra_tile, cells coloured by unit](doc/images/lra_tile_units_rebuild.png)
 
-The picture is the final database of the rebuild of 9182586 with each unit in its own colour and
+The picture is the final database of the rebuild of 9182586, which release 1.0 built again byte for
+byte, with each unit in its own colour and
 the routing left out (`flow/scripts/unit_picture.tcl`, reduced to 1000 px; `runs/rebuild.rst`). The
 SRAM columns A0 to A2 and A3 with the activation buffer stand in the west, B3 with the base buffer
 and B0 to B2 in the east. The shrink lanes sit in the west channel, the expand lanes in the east
@@ -23,29 +24,30 @@ the top in `doc/integration.rst`. Run records are in `runs/` (`runs/README.rst` 
 
 ## Targets and results
 
-The figures are those of the rebuild of 9182586 (`runs/rebuild.rst`): a clean clone built from an
-empty build folder by `make signoff SIGNOFF_ARGS=--record`, signed off again at 3916d14 on the same
-build with the timing models that it wrote (figures in `runs/signoff.csv`). A second clean clone,
-of 3916d14, built the same databases and gave the same sign-off and figures. Figures at the SS
-corner include scan flops, clock gates, 5% OCV and the 28 ps setup uncertainty.
+The figures are those of the release run of 1.0 (`runs/release_v1.rst`): a clean clone of eb9395d
+built from an empty build folder and signed off by `make signoff SIGNOFF_ARGS=--record` (figures in
+`runs/signoff.csv`). Its databases and views are those of the rebuild of 9182586
+(`runs/rebuild.rst`) and of the clean build of 3916d14, byte for byte but for time stamps, and its
+figures are theirs. Figures at the SS corner include scan flops, clock gates, 5% OCV and the 28 ps
+setup uncertainty.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
-| Cycles a token at rank 16, sustained | at most 512 (64·⌈16/L⌉ at L = 2) | 512 | rebuild, bench `workload` |
-| Cycles a token at rank 8, sustained | at most 256 (64·⌈8/L⌉ at L = 2) | 256 | rebuild, bench `workload` |
-| Bench runs | all pass | 16 of 16 items, and on the netlists (gatesim 24 of 24) | rebuild |
-| Mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 | rebuild, `mutants` |
-| Line and branch coverage | 90% | 99.84% lines, 99.57% branches | rebuild, `coverage` |
-| Placed cells | about 50,000 (estimate of the requirements) | 68,533 synthesized, 82,073 in the final database | rebuild |
-| Die area, fixed at RTL freeze | 34,581.0 to 34,581.4 um² | 34,581.2 um² | rebuild, `goals` |
-| SLVT share | at most 28% | 6.08% of cells | rebuild, ECO and `check-slvt` |
-| Routed setup at SS with OCV | no negative slack | +31.7 ps, outputs +10.5 ps | rebuild, `slack` |
-| Hold at FF | no negative slack | +6.5 ps | rebuild, `slack` |
-| Slew | 320 ps data, 60 ps clock at TT | no pin over; clock 29.7 ps | rebuild, `electrical`, `clocks` |
-| Port registers against the mean clock arrival | within 46.85 ps | 19.7 ps at SS | rebuild, `clocks` |
-| Routing, DRC, LVS | no marker | 0 router markers; DRC and LVS pass | rebuild |
-| Static IR drop at the M8 feed points | at most 3% per rail | VDD 1.55%, VSS 0.91% | rebuild, `ir` |
-| Power on the workload at TT | none stated | 97.2 mW (estimate, typical-only SRAM views) | rebuild, `power` |
+| Cycles a token at rank 16, sustained | at most 512 (64·⌈16/L⌉ at L = 2) | 512 | release, bench `workload` |
+| Cycles a token at rank 8, sustained | at most 256 (64·⌈8/L⌉ at L = 2) | 256 | release, bench `workload` |
+| Bench runs | all pass | 16 of 16 items, and on the netlists (gatesim 24 of 24) | release |
+| Mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 | release, `mutants` |
+| Line and branch coverage | 90% | 99.84% lines, 99.57% branches | release, `coverage` |
+| Placed cells | about 50,000 (estimate of the requirements) | 68,533 synthesized, 82,073 in the final database | release |
+| Die area, fixed at RTL freeze | 34,581.0 to 34,581.4 um² | 34,581.2 um² | release, `goals` |
+| SLVT share | at most 28% | 6.08% of cells | release, ECO and `check-slvt` |
+| Routed setup at SS with OCV | no negative slack | +31.7 ps, outputs +10.5 ps | release, `slack` |
+| Hold at FF | no negative slack | +6.5 ps | release, `slack` |
+| Slew | 320 ps data, 60 ps clock at TT | no pin over; clock 29.7 ps | release, `electrical`, `clocks` |
+| Port registers against the mean clock arrival | within 46.85 ps | 19.7 ps at SS | release, `clocks` |
+| Routing, DRC, LVS | no marker | 0 router markers; DRC and LVS pass | release |
+| Static IR drop at the M8 feed points | at most 3% per rail | VDD 1.55%, VSS 0.91% | release, `ir` |
+| Power on the workload at TT | none stated | 97.2 mW (estimate, typical-only SRAM views) | release, `power` |
 
 The own checks and their selftests pass on this build (`make checks check-selftest`): scan
 shift through 12 chains (1,539 bits, and 467 wrong with `cfg_clk` at half rate, as it must fail),
@@ -55,37 +57,49 @@ Each selftest catches its bad input.
 
 ## State
 
-The design is not signed off. The sign-off at 3916d14 ends SIGNOFF OPEN: 28 checks pass, and rtl
-stays open on its two `tool:` rows. What stands open:
+The design is not signed off. The sign-off of release 1.0 (eb9395d) ends SIGNOFF OPEN: 28 checks
+pass, and rtl stays open on its two `tool:` rows. What stands open:
 
 - rtl: two `tool:` rows. The check fails straight from synthesis for the RTL after freeze and passes
   for the frozen RTL, also with a signal renamed; a change of function in one module, down to one
   register, makes it fail in modules that the change does not touch, while all 859 outputs are
-  proved equal (2,402 registers on this build; `runs/rebuild.rst`, `runs/pass5.rst`). equiv and the
-  bench on the final netlist stand in.
-- Repeatability: a second clean build, of 3916d14, repeated every database and view of the rebuild
-  byte for byte (the GDS and SPEF but for their time stamps), and its `make signoff` from the clean
-  checkout ended SIGNOFF OPEN in the same way. Two builds are one sample, and in an earlier trial
-  two global routes from one clock tree differed in 162 bytes for a cause not found
-  (`runs/rebuild.rst`, `runs/release.rst`).
+  proved equal (2,402 registers on this build; `runs/rebuild.rst`, `runs/pass5.rst`). With
+  `patience = 4` or another `--seed` it gives the same figures (`runs/release_v1.rst`). equiv and
+  the bench on the final netlist stand in.
+- Repeatability: three clean builds (9182586, 3916d14, eb9395d) gave the same databases and views
+  byte for byte, the GDS and SPEF but for their time stamps, except that the global-route database
+  of eb9395d differed from the others in 99 bytes whose meaning was not found; its routing guides
+  and instances were read and are the same, and detailed routing gave the same database. An earlier
+  trial saw a 162-byte global-route difference of the same kind (`runs/release_v1.rst`,
+  `runs/rebuild.rst`, `runs/release.rst`).
 - CI runs the mutants on 3 cores, after one run at 8 failed to start a bench ("Text file busy", a
   race in the sign-off's runner); that 3 makes the race less likely is reasoned, not measured.
 - Two mutants survive on argued invariants, each asserted on every bench run.
 
 Closed: specification, interface (every case where requests meet has an outcome and a bench case or
 bound assertion), integration notes, review table, protocol models, reference model and bench,
-five full passes, the release run and the rebuild with run records, stages redone by content,
-hand-off views with their own check, release 1.0.
+five full passes, the release runs and the rebuild with run records, stages redone by content,
+hand-off views with their own check, CI in 13 minutes (`runs/ci_time.rst`), release 1.0.
 
 ## Release 1.0
 
-`v1.0` is the tag on 6a56870, from the release build of 4121c59 (`runs/release.rst`). It handed
-the abstract and the SS, TT and FF timing models in `views/`, and from `make views` the GDS, the
-final netlist, its SPEF and the SDC of each mode, with the notes in `doc/integration.rst`. Its
-sign-off ended SIGNOFF OPEN, with rtl open on its two `tool:` rows; `signoff run --release` was not
-run, since the sign-off does not pass. Its build and this rebuild share every stage's figures up to
-global routing and route differently after it, because the scan stage's deletion order changed
-on main after the tag (3c70ee0); the timing models in `views/` are now this rebuild's.
+Release 1.0 is commit eb9395d (tag `v1.0`). `make signoff` from a clean checkout of it, with an
+empty build folder, rebuilt the block to GDS and the views in 2 h 20 min and ended SIGNOFF OPEN:
+28 checks pass, the committed abstract and SS, TT and FF timing models equal
+the built ones (`rebuilt`), and rtl stays open on its two `tool:` rows. The project's own checks and
+their selftests passed (`runs/release_v1.rst`). The release hands the abstract and timing models in
+`views/`, and from `make views` the GDS, the final netlist, its SPEF and the SDC of each mode, with
+the notes in `doc/integration.rst`.
+
+What is not signed off: the sign-off's rtl check does not prove the netlist equal to the RTL. It
+fails already on the synthesized netlist, before any flow step, while all 859 outputs are proved
+equal, and stays open as a `tool:` row (`runs/rebuild.rst`); equiv proves the final netlist equal
+to the synthesized one, and the bench passes on both netlists.
+`signoff run --release` was not run, since the sign-off does not pass. Power figures rest on the
+typical-only SRAM views and are estimates.
+
+An earlier tag `v1.0` was set on 6a56870, from the release build of 4121c59 (`runs/release.rst`),
+whose own clean checkout was never built; the release is now eb9395d, whose clean checkout was.
 
 ## RTL freeze
 
