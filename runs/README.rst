@@ -433,3 +433,13 @@ that the stage does not give. Each record names the commit it ran on.
      - 0
      - 34,581.2 (die)
      - release_v1.rst
+   * - CI
+     - 10fad0c
+     - ``.ci/run`` on a clean clone, nothing beside it (pass, 743 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ci_time.rst

@@ -164,6 +164,11 @@ function checks                         done by 4:06 (``mutants`` 245 s on 3 job
 
 Its placed database is byte for byte the one of the trial above.
 
+``.ci/run`` on a clean clone of 10fad0c, with nothing else running, passed in 743 s: synthesis to
+2:01, floorplan to 3:20, placement to 10:59, scan stitching to 11:06, ``early`` and
+``check-floorplan`` to 12:23; the function checks were done by 4:04 (``mutants`` on 3 jobs). Its
+placed database is again the same as the trial's.
+
 Not run
 -------
 

@@ -143,8 +143,8 @@ further target, lets the running ones end and exits non-zero. CI places with `FL
 without timing-driven global placement and setup repair, which judge nothing that `early` and
 `check-floorplan` look at and took 20 of its 27 minutes. That placement is not the product's; the
 setting is in the stage record, and `make place` and `make signoff` place the product with both
-steps. `.ci/run` passed in 763 s on a clean clone of eb9395d, with the release run's first stages
-beside it (`runs/ci_time.rst`).
+steps. `.ci/run` passed in 743 s on a clean clone of 10fad0c with nothing beside it, and in 763 s
+on one of eb9395d beside the release run's first stages (`runs/ci_time.rst`).
 
 Each flow stage and hand-off view is redone when the content of its inputs changes, not their
 dates, so a fresh checkout with `build/` in place redoes nothing. Before a stage is considered, make
