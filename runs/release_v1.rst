@@ -41,10 +41,13 @@ Output                                            Against the build of 3916d14
 ``1_synth.v``, floorplan                          the same byte for byte
 global placement, placement, scan, clock tree     the same byte for byte
 global route                                      99 bytes differ; every net's routing guides are
-                                                  the same, in the same order and with the same
-                                                  flags, and so is every instance's cell and place
-                                                  (read by ``openroad -python`` from both
-                                                  databases); what the 99 bytes hold was not found
+                                                  the same, in the same order, with the same flags
+                                                  and object numbers, and so are every instance's
+                                                  cell and place, the preferred access points of
+                                                  all 454,296 instance pins and the block's
+                                                  properties (read by ``openroad -python`` from
+                                                  both databases); what the 99 bytes hold was not
+                                                  found
 detailed route, ECO, final database and DEF       the same byte for byte
 abstract, SS, TT and FF timing models, netlist,   the same byte for byte
 functional and shift SDC
