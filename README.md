@@ -11,8 +11,8 @@ correction to the base output. It holds a 16-token queue, an eight-way adapter c
 ![lra_tile, cells coloured by unit](doc/images/lra_tile_units_rebuild.png)
 
 The picture is the final database of the rebuild of 9182586, which release 1.0 built again byte for
-byte, with each unit in its own colour and
-the routing left out (`flow/scripts/unit_picture.tcl`, reduced to 1000 px; `runs/rebuild.rst`). The
+byte, with each unit in its own colour and the routing left out (`flow/scripts/unit_picture.tcl`,
+reduced to 1000 px; `runs/rebuild.rst`). The
 SRAM columns A0 to A2 and A3 with the activation buffer stand in the west, B3 with the base buffer
 and B0 to B2 in the east. The shrink lanes sit in the west channel, the expand lanes in the east
 channel, and the weight-bus slice in its column at x = 92 um. Bus pins are on the west and east
@@ -26,9 +26,9 @@ the top in `doc/integration.rst`. Run records are in `runs/` (`runs/README.rst` 
 
 The figures are those of the release run of 1.0 (`runs/release_v1.rst`): a clean clone of eb9395d
 built from an empty build folder and signed off by `make signoff SIGNOFF_ARGS=--record` (figures in
-`runs/signoff.csv`). Its databases and views are those of the rebuild of 9182586
-(`runs/rebuild.rst`) and of the clean build of 3916d14, byte for byte but for time stamps, and its
-figures are theirs. Figures at the SS corner include scan flops, clock gates, 5% OCV and the 28 ps
+`runs/signoff.csv`). Its final database and views are those of the rebuild of 9182586
+(`runs/rebuild.rst`) and of the clean build of 3916d14 byte for byte (the GDS and SPEF but for time
+stamps), and its figures are theirs. Figures at the SS corner include scan flops, clock gates, 5% OCV and the 28 ps
 setup uncertainty.
 
 | Target | Bar | Measured | Run |
