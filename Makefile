@@ -55,9 +55,9 @@ picture: $(FLOW_PLACED)
 	FLOW_INPUT=$(FLOW_PLACED) FLOW_IMAGE=$(FLOW_BUILD)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/scripts/picture.tcl
 
-# Placement picture coloured by unit
-unit-picture: $(FLOW_PLACED)
-	FLOW_INPUT=$(FLOW_PLACED) FLOW_IMAGE=$(FLOW_BUILD)/3_place_units.png QT_QPA_PLATFORM=offscreen \
+# Picture of the final database coloured by unit, clock tree and hold buffers
+unit-picture: $(FLOW_BUILD)/6_final.odb
+	FLOW_INPUT=$< FLOW_IMAGE=$(FLOW_BUILD)/6_final_units.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/scripts/unit_picture.tcl
 
 # CI

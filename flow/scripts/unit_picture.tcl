@@ -1,20 +1,24 @@
-# Placement picture with the cells of each unit in their own colour
+# Picture of a database with the cells of each unit, the clock tree and the
+# hold buffers in their own colours
 
 read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
 
 # Units and highlight groups
-# Group 6 (dark magenta) is left out because it hardly shows against the grey
-# of the other cells.
+# The GUI has eight highlight groups. Group 6 (dark magenta) is left out
+# because it hardly shows against the grey of the other cells, and groups 5
+# and 7 go to the clock tree and the hold buffers, so that the recovery of
+# release 1.1 shows. The five largest units by cells take the rest; the other
+# units stay grey and are counted in the legend.
 set units {
   0 green        "bus slice"         u_wbus_slice
   1 yellow       "shrink lanes"      u_shrink_array
   2 cyan         "expand lanes"      u_expand_array
   3 magenta      "rank-vector file"  u_rv_file
   4 red          "ring interface"    u_ring_if
-  5 dark_green   "token queue"       u_token_queue
-  7 blue         "cache control"     u_cache_ctrl
 }
+set clock_group {5 dark_green "clock tree"}
+set hold_group {7 blue "hold buffers"}
 
 # Owner of every cell
 source [file join [file dirname [info script]] owners.tcl]
@@ -23,6 +27,42 @@ set macros {}
 foreach inst [$block getInsts] {
   if {[info exists owner($inst)] && $owner($inst) eq "macro"} {
     lappend macros [$inst getName]
+  }
+}
+
+# Clock tree and hold cells
+# As in scripts/power_groups.tcl: hold cells by the names that the repairs
+# give them, clock cells by a clock net on an input of a cell that is not a
+# register (clock buffers, clock gates, the cfg_clk delay stages). Both are
+# taken out of the units that the walk gave them.
+set clock_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_nets $net 1
+  }
+}
+set clock_members {}
+set hold_members {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  if {[regexp {^(hold|scan_hold|eco_hold)} [$inst getName]]} {
+    lappend hold_members [$inst getName]
+    unset -nocomplain owner($inst)
+    continue
+  }
+  if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [dict exists $clock_nets $net]} {
+      lappend clock_members [$inst getName]
+      unset -nocomplain owner($inst)
+      break
+    }
   }
 }
 
@@ -56,13 +96,37 @@ foreach {group colour label prefix} $units {
     $registers($prefix) $cells [expr {$sum_x / $cells / $dbu}] [expr {$sum_y / $cells / $dbu}]]
   lappend legend $colour "$group  $label  $cells"
 }
+foreach group_entry [list $clock_group $hold_group] names [list $clock_members $hold_members] {
+  lassign $group_entry group colour label
+  set members($group) $names
+  puts [format "%-5d %-12s %-18s %6s %7d" $group $colour $label - [llength $names]]
+  lappend legend $colour "$group  $label  [llength $names]"
+}
+set special [dict create]
+foreach name [concat $clock_members $hold_members] {
+  dict set special $name 1
+}
+set coloured [dict create]
+foreach {group colour label prefix} $units {
+  dict set coloured $prefix 1
+}
+set grey 0
 set unowned 0
 foreach inst [$block getInsts] {
-  if {![info exists owner($inst)] && [[$inst getMaster] getType] eq "CORE"} {
+  if {[[$inst getMaster] getType] ne "CORE" || [dict exists $special [$inst getName]]} {
+    continue
+  }
+  if {![info exists owner($inst)]} {
     incr unowned
+    incr grey
+  } elseif {![dict exists $coloured $owner($inst)]} {
+    incr grey
   }
 }
 puts "Cells driven by no register (port buffers, ties): $unowned"
+puts "Grey cells (other units, top-level registers, port buffers): $grey"
+lappend legend gray "   other cells  $grey"
+lappend legend gray "   SRAMs outlined  [llength $macros]"
 
 # Drawing
 # The legend stands in a margin east of the die, and the SRAMs are outlined
@@ -75,7 +139,7 @@ set picture {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Detailed view" visible true
-  foreach {group colour label prefix} $units {
+  foreach group [array names members] {
     foreach name $members($group) {
       gui::highlight_inst $name $group
     }

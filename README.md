@@ -144,7 +144,7 @@ protocol models (`make model`) need the Debian package `rumur`, which the target
 | `make model` | Both Murphi models and their broken-rule variants (outside CI) |
 | `make place` | ORFS synthesis, then the project's floorplan, pins, grid, scan flops and placement |
 | `make early` | `signoff run --early` on the placed database |
-| `make unit-picture` | Placement picture with each unit in its own colour, `build/flow/3_place_units.png` |
+| `make unit-picture` | Picture of the final database with the five largest units, the clock tree and the hold buffers in their own colours, `build/flow/6_final_units.png` |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make checks` | The project's own checks of what `signoff` does not measure |
 | `make views` | Hand-off views from the final database, into `build/views` |
