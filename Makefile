@@ -10,7 +10,7 @@ CI_NICE ?=
 SIGNOFF_CONFIG := signoff/lra_tile.toml
 
 .PHONY: all picture unit-picture ci ci-targets test-model test-unit cases model bench mutants coverage early check-floorplan signoff ir-sources \
-  power-groups hop-gap
+  power-groups hop-gap signoff-gap
 
 all: place
 
@@ -104,6 +104,17 @@ hop-gap: $(FLOW_BUILD)/6_final.odb
 	  HOP_GAP_SPEF_SLOW=build/signoff/lra_tile/parasitics/SS.spef \
 	  HOP_GAP_CHAINS=$(HOP_GAP_CHAINS) HOP_GAP_OUTPUT=$(FLOW_BUILD)/hop_gap FLOW_THREADS=4 \
 	  openroad -exit -no_init -threads 4 $(FLOW_SCRIPTS)/hop_gap.tcl
+
+# Setup and hold slack of the ECO stage's timing against the sign-off's, by
+# endpoint. GAP_SDC_FIRST=1 reads the SDC before the parasitics, as the flow
+# did before release 1.1.
+GAP_SDC_FIRST ?= 0
+
+signoff-gap: $(FLOW_BUILD)/5_3_eco.odb
+	GAP_DB=$(FLOW_BUILD)/5_3_eco.odb GAP_SPEF=$(FLOW_BUILD)/5_3_eco.spef \
+	  GAP_TIMING=build/signoff/lra_tile/timing/func GAP_SDC_FIRST=$(GAP_SDC_FIRST) \
+	  GAP_OUTPUT=$(FLOW_BUILD)/signoff_gap.tsv FLOW_THREADS=4 \
+	  openroad -exit -no_init -threads 4 scripts/signoff_gap.tcl
 
 # The whole sign-off, then the project's own checks, which run even when the
 # sign-off fails; the target fails if either does. SIGNOFF_ARGS=--record writes

@@ -623,8 +623,14 @@ flop, and a lockup latch where a chain passes from ``core_clk`` to ``cfg_clk``. 
 left out of the functional hold repair and repaired on their own with the margins that the
 measurement gives, each with one delay cell (``HB1xp67`` to ``HB4xp67``, 13 to 35 ps at FF) rather
 than a string of ``BUFx2``. The functional hold repair may use the same delay cells, and the tree
-is built in LVT in place of SLVT. Power recovery on paths with slack at the global-route stage,
-down to that stage's 24 ps setup margin (``runs/correlation.rst``), is still a trial.
+is built in LVT in place of SLVT. Power is recovered on the routed database, where the kit's
+flavours of a cell share its size and pins and a swap keeps every wire: each logic cell in SLVT or
+LVT whose worst setup slack at SS is at least 10 ps goes one flavour slower, and is set back if its
+setup slack then falls under 10 ps or its hold slack falls. There the flow's timing read every
+setup endpoint of release 1.0 within 0.03 ps of the sign-off's and every hold endpoint under 30 ps
+within 0.07 ps, once the SDC's mean clock arrival is taken on the extraction (``runs/recovery.rst``,
+power recovery). The
+global-route stage keeps its 24 ps margin (``runs/correlation.rst``) and recovers nothing.
 
 Verification
 ------------

@@ -4,17 +4,22 @@ set scripts [file dirname [info script]]
 source $scripts/load.tcl
 read_design $::env(FLOW_INPUT)
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 set reports [file join [file dirname $::env(FLOW_OUTPUT)] reports]
 file mkdir $reports
 
-# Routed parasitics at both corners
+# Routed parasitics at both corners, then the constraints
+# The port budgets count from the mean clock arrival at the port registers,
+# which the SDC computes when it is read, so it is read on the extracted
+# parasitics. Read before them, it took the mean from the placement estimate,
+# and release 1.0's port paths then read up to 2.5 ps apart from the
+# sign-off's (runs/recovery.rst, "Power recovery").
 set spef [file rootname $::env(FLOW_INPUT)].spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+read_constraints $::env(FLOW_SDC)
 
 # Pins over their slew limit at either corner. The fast corner counts too,
 # because its pin capacitances are the larger: in the third pass a BUFx10
@@ -157,6 +162,83 @@ proc try_swap {inst step guard_check guard} {
 # Routing before the swaps
 set def_before [file join $reports 5_3_eco_before.def]
 write_def $def_before
+
+# Power recovery: slower flavours on paths with slack
+# Every logic cell in SL or L whose worst setup slack at SS is at least the
+# margin goes one flavour slower (SL to L, L to R), in batches from the most
+# slack down, and a cell whose worst setup slack then falls under the margin,
+# or whose worst hold slack falls under both its own before the batch and
+# 10 ps, is set back. Each swap is judged on the routed and extracted
+# parasitics. On release 1.0's ECO database, timed as this stage times it,
+# every one of the sign-off's 23,946 setup endpoints at SS read within
+# 0.03 ps of the sign-off, and every hold endpoint at FF under 30 ps within
+# 0.07 ps; with the SDC read before the parasitics the gap was 2.5 ps
+# (scripts/signoff_gap.tcl, runs/recovery.rst, "Power recovery"). The margin
+# of 10 ps is kept for what the swaps move afterwards: the SDC is read again
+# below, and the mean clock arrival of the port budgets moves with the
+# flops' clock pins. The clock tree keeps its flavours, and so do cells
+# without a finite setup slack: the scan enable tree is constant in this
+# mode, and a swap there left OpenSTA's constant propagation stale (a scan
+# input read -786 ps until the next full update). Slower flavours lower the
+# SLVT share, and the slew swaps below take back any driver that goes over
+# its limit.
+set power_margin 10.0
+set power_hold_guard 10.0
+proc power_candidates {low} {
+  global clock_cells power_margin
+  set candidates {}
+  foreach inst [get_cells *] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[dict exists $clock_cells [$db_inst getName]] || [[$db_inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set master [get_property $inst ref_name]
+    if {![regexp {_ASAP7_75t_(SL|L)$} $master]} {
+      continue
+    }
+    set slack [cell_slack $inst max]
+    if {$slack >= $low && $slack >= $power_margin && $slack < 1e5} {
+      lappend candidates [list $inst $master [vt_variant $master -1]]
+    }
+  }
+  return $candidates
+}
+set power_swaps 0
+foreach low [list 400 300 200 150 100 75 50 30 20 $power_margin] {
+  set batch {}
+  foreach candidate [power_candidates $low] {
+    lassign $candidate inst master variant
+    if {$variant ne ""} {
+      lappend batch [list $inst $master $variant [cell_slack $inst min]]
+    }
+  }
+  foreach entry $batch {
+    replace_cell [lindex $entry 0] [lindex $entry 2]
+  }
+  set kept 0
+  foreach entry $batch {
+    lassign $entry inst master variant hold_before
+    if {[cell_slack $inst max] < $power_margin
+        || [cell_slack $inst min] < min($hold_before, $power_hold_guard)} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    } else {
+      incr kept
+      if {[string match *_SL $master]} {
+        incr slvt_cells -1
+      }
+      lappend swaps [list [get_full_name $inst] $master [get_property $variant name]]
+    }
+  }
+  incr power_swaps $kept
+  puts "Power swaps, slack from $low ps: $kept of [llength $batch] cells kept"
+}
+puts "Power swaps: $power_swaps cells one flavour slower"
+# A slower flop loads its clock leaf differently, so the mean clock arrival
+# at the port registers moves (5 ps on release 1.0's database), and the SDC
+# is read again for port budgets that count from the new mean. The setup
+# swaps below then mend any path that this leaves under 2 ps.
+read_constraints $::env(FLOW_SDC)
+report_slack "After power swaps"
 
 # Setup at SS: faster flavours on the failing paths, where hold keeps 12 ps
 for {set round 1} {$round <= 10} {incr round} {

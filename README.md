@@ -152,6 +152,7 @@ protocol models (`make model`) need the Debian package `rumur`, which the target
 | `make signoff` | Rebuilds to GDS and the views, runs the whole sign-off, then `make checks check-selftest` |
 | `make power-groups` | Power by group, unit and flavour, and the hold buffers by the paths they serve, from the final database and the sign-off's power table |
 | `make hop-gap` | Hold slack of every scan hop at the clock-tree and global-route estimates and in the sign-off's extraction |
+| `make signoff-gap` | Setup and hold slack of every sign-off endpoint as the ECO stage times it, against the sign-off's |
 
 Build results go to `build/`. Open items stand in `signoff/pending` and `tb/pending`.
 
