@@ -503,6 +503,26 @@ that the stage does not give. Each record names the commit it ran on.
      - \-
      - \-
      - recovery.rst
+   * - eco_rel1
+     - fbf0da7
+     - ECO stage with power recovery on release 1.0's routed database (23,019 cells slower, SLVT 2.65%)
+     - +9.4
+     - 0.000
+     - 15.0
+     - \-
+     - 0
+     - 18,708
+     - recovery.rst
+   * - build_3a53b5d
+     - 3a53b5d, ECO of fbf0da7
+     - sign-off; all pass but rebuilt (old views) and goals (stale pending rows), rtl open
+     - +4.8
+     - 0.000
+     - 4.7
+     - 0
+     - 0
+     - 18,010
+     - recovery.rst
    * - CI
      - cbae372
      - ``.ci/run`` on a clean clone, three flow trials beside it (pass, 905 s)

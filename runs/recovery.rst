@@ -1,5 +1,5 @@
-Power and area recovery: trials to global route
-===============================================
+Power and area recovery: trials and the first full build
+========================================================
 
 Release 1.0 spent 12,164 cells on hold buffers, 9,466 of them on scan hops, and a third of its
 logic power in the clock buffers (``runs/measure_v1.rst``). These trials take the flow of the
@@ -98,6 +98,101 @@ hold cells, ``runs/pass3.rst`` for the slack of the pass that release repeats). 
 cells, 1,545 are ``HB4xp67`` from the functional repairs. The 3.4 ps of hold is under the 17 ps
 margin of the functional repair and was not traced in this session. Neither stage has been routed,
 so the hold cells, cells and power on a final database are still to be measured.
+
+Power recovery
+--------------
+
+Power is recovered in the ECO stage on the routed database (``flow/scripts/eco.tcl``, fbf0da7),
+not at global route: there ``repair_timing -recover_power`` had not ended after 25 minutes, and
+on the routed database a swap between the kit's flavours keeps every wire, since the L, R and SL
+cells share their size and pin shapes. Each logic cell in SL or L whose worst setup slack at SS is
+at least 10 ps goes one flavour slower, in batches from the most slack down (400, 300, 200, 150,
+100, 75, 50, 30, 20 and 10 ps), and a cell is set back when its worst setup slack then falls under
+10 ps or its worst hold slack falls under both its own before the batch and 10 ps. The clock tree
+and the cells without a finite setup slack keep their flavour.
+
+The margin rests on how closely the stage's timing follows the sign-off's. ``make signoff-gap``
+(``scripts/signoff_gap.tcl``) times release 1.0's ECO database as the stage does and looks up every
+endpoint of the sign-off's slack tables (release 1.0 build of eb9395d, ``timing/func``):
+
+================================= ======================== ===================================
+Stage reads                       Setup at SS, 23,946      Hold at FF, 23,944 endpoints
+                                  endpoints, largest gap   (the 6,645 under 30 ps), largest gap
+================================= ======================== ===================================
+SDC, then parasitics (until now)  2.496 ps                 5.791 ps (2.108 ps)
+parasitics, then SDC (fbf0da7)    0.032 ps                 5.791 ps (0.068 ps)
+================================= ======================== ===================================
+
+The port budgets count from the mean clock arrival at the port registers, which the SDC computes
+when it is read. Read before the parasitics, it took that mean from the placement estimate, so
+port paths read up to 2.5 ps apart from the sign-off's. The stage now reads the SDC after the
+parasitics. The 114 hold endpoints with larger gaps all have 33 ps of slack or more in the
+sign-off. Fed a slack table with a line cut short, the script stopped with
+``sta.tsv line 17053 not understood``.
+
+Three findings from the trials on release 1.0's ECO database (own sessions, 4 threads):
+
+- A swap in the scan enable's buffer tree, which is constant in this mode, left OpenSTA's constant
+  propagation stale: a scan input read -786 ps of setup until the next full update. Cells without
+  a finite setup slack are therefore left out.
+- Swapping a flop changes its clock pin's load, and the mean arrival at the port registers moved
+  by 5 ps once 21,720 cells had been swapped. The stage reads the SDC again after the swaps, and
+  the setup swaps that follow mend anything left under 2 ps.
+- Swapping with ``swapMaster`` in place of ``replace_cell`` gave the same slack to the last digit.
+
+The committed stage on release 1.0's routed database (run ``eco_rel1``, 18 min at 4 threads) kept
+23,019 swaps, took 54 cells faster on 20 paths, and ended at +9.4 ps of setup and +15.0 ps of hold
+(routed: -11.5 ps and +6.5 ps), with no slew miss and 2.65% SLVT against 6.06%. An own power session
+at TT on release 1.0's workload activity and TT parasitics (sign-off's ``activity.tcl`` sourced,
+``sta::instance_power`` summed over the logic cells) read 34.21 mW of logic power against 35.00 mW
+for release 1.0's final database: registers 14.02 mW against 14.54, leakage 0.058 mW against
+0.123. The last batch (10 ps) kept 4 of 2,652 cells, so it costs time and saves little.
+
+First full build
+----------------
+
+A clean clone of 3a53b5d was built from an empty build folder by ``make signoff
+SIGNOFF_ARGS=--record`` (run ``build_3a53b5d``, 2 h 24 min at 8 threads), with the ECO stage of
+fbf0da7 put in its checkout before the routed database came out (the committed stage but for its
+comments). The placed database was release 1.0's byte for byte, and the clock-tree and global-route
+stages gave the figures of ``cts_main`` and ``grt_main``. Detailed routing ended with 0 markers,
++7.2 ps of setup and +3.9 ps of hold as the ECO stage read them. The ECO stage swapped 23,010
+cells one flavour slower, and after the second reading of the SDC the block stood at +4.8 ps of
+setup and +4.4 ps of hold, with no slew miss and 1.76% SLVT; no setup, hold or slew swap and no
+buffer followed.
+
+The sign-off passed every check but two: ``rebuilt``, because that checkout still held release
+1.0's timing models, and ``goals``, because ``placed_cells`` and ``logic_power_mw`` passed under
+their pending rows ("nothing fails under the pending row ... remove the row"); rtl stayed open on
+its two ``tool:`` rows. The own checks and their selftests passed, the scan shift among them
+(1,539 bits through the 12 reordered chains, 383 wrong with ``cfg_clk`` at half rate). The views
+of this build went into 05fbb12, and the two rows were taken off the pending list there.
+
+``make signoff-gap`` on this build (its ECO database against its own sign-off) read every setup
+endpoint within 0.144 ps and every hold endpoint under 30 ps within 0.297 ps.
+
+================================ ============ ================
+Figure (sign-off, TT workload)   Release 1.0  ``build_3a53b5d``
+================================ ============ ================
+Cells (no taps, fill, SRAMs)     82,073       72,010
+Hold buffers                     12,164       2,141
+Cell area (um2)                  10,855.2     10,157.3
+Logic power (mW)                 35.03        32.45
+Clock network (mW)               9.59         8.40
+Registers (mW)                   14.54        13.97
+Combinational logic (mW)         10.90        10.08
+Leakage, all cells (mW)          1.412        1.316
+Setup at SS, function (ps)       +10.5        +4.8
+Hold at FF, both modes (ps)      +6.5         +4.7
+Port registers, function, SS     19.7         14.3
+Clock slew, TT (ps)              29.7         29.7
+Wire length (um)                 652,079      619,164
+================================ ============ ================
+
+The hold buffers by the paths they serve (``make power-groups``): 586 functional, 1,009 on
+ports, 544 on scan hops between leaves and 2 within a leaf, 0.161 mW in all against 0.762 mW.
+Of the 10,466 hops within a leaf, 2 carry a delay cell; of the 672 between leaves, 540 do.
+10,914 of the 11,150 registers are now RVT, at 1.23 uW each against 1.29 uW for LVT.
 
 CI
 --
