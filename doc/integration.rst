@@ -206,21 +206,21 @@ Every port in shift        both    3 ns       6.97 ns
 ========================== ======= ========== ==========
 
 The port registers must stand within 5% of the period (46.85 ps) of the mean clock arrival, so that
-one arrival serves a whole edge. The corrected-output registers do not meet this yet (Measured
-figures, port registers), so the top must take their early clock into its ``corr_out`` timing until
-a later run closes it.
+one arrival serves a whole edge. All of them do (Measured figures, port registers).
 
 Scan
 ----
 
 The block has 12 scan chains, from ``scan_in[i]`` to ``scan_out[i]`` on the south edge, stitched by
-location after placement and balanced within 10%. Each chain runs up the west half of its band and
-down the east half, so both of its ends lie at the south edge next to the scan pins. A chain takes
-its ``core_clk`` flops first and its ``cfg_clk`` flops last, so it changes clock at most once. At
+location after placement and ordered again once the clock tree stands, so that the flops of each
+clock leaf follow one another; the chains hold 928 or 929 flops. Each chain runs up the west half
+of its band and down the east half, so both of its ends lie at the south edge next to the scan
+pins. A chain takes its ``core_clk`` flops first and its ``cfg_clk`` flops last, so it changes clock
+at most once. At
 that change a ``DLLx1`` lockup latch on ``core_clk``, open while ``core_clk`` is low, holds the last
 ``core_clk`` bit for half a cycle, so that the first ``cfg_clk`` flop takes it safely. The flow
-writes the order of every chain (position, instance, cell and clock, lockup latches included) to
-``build/flow/scan_chains.txt``. The top's test generation needs it with the netlist, and it is not
+writes the final order of every chain (position, instance, cell and clock, lockup latches
+included) to ``build/flow/4_scan_chains.txt``. The top's test generation needs it with the netlist, and it is not
 one of the hand-off views yet.
 
 Shift runs at 100 MHz with ``scan_en`` high, both clocks driven in phase from the shift clock and
@@ -335,31 +335,36 @@ taken from them are estimates.
 Measured figures
 ----------------
 
-All figures come from the rebuild of 9182586 (run record ``runs/rebuild.rst``), as its sign-off
-gave them at 3916d14 with the timing models that it wrote (figures in ``runs/signoff.csv``); the
-check or target that gave each is named beside it. Release 1.0 gave the figures of the release
-build (``runs/release.rst``), which routed differently. Paths through the SRAMs are timed on
+All figures come from the release run of 1.1 (run record ``runs/release_v11.rst``), a clean build
+of 05fbb12 signed off with the timing models that it wrote (figures in ``runs/signoff.csv``); the
+check or target that gave each is named beside it. Release 1.0's figures are in
+``runs/release_v1.rst``; the table there and in ``runs/release_v11.rst`` compares the two. Paths
+through the SRAMs are timed on
 typical-only views with twice the cell derate, so their slack is an estimate. The worst paths
 named here do not pass an SRAM.
 
 ===================== ========================================== ==================== ===========
 Figure                Value                                      Check or target      Estimate
 ===================== ========================================== ==================== ===========
-Setup slack at SS     +31.7 ps, outputs +10.5 ps                 ``slack``
+Setup slack at SS     +4.8 ps, outputs +7.1 ps                   ``slack``
                       (``wbus_out_data``)
-Hold slack at FF      +6.5 ps in both modes                      ``slack``
-Port registers        19.7 ps from the mean clock arrival at SS  ``clocks``
-                      (46.85 ps allowed), 0 of 2,068 ``core_clk``
-                      port registers over
+Hold slack at FF      +4.7 ps in both modes                      ``slack``
+Port registers        14.3 ps from the mean clock arrival at SS  ``clocks``
+                      (46.85 ps allowed), 0 of 2,072
+                      ``core_clk`` port registers over
 Clock slew at TT      29.7 ps (60 ps allowed)                    ``clocks``
 IR drop               VDD 1.55%, VSS 0.91% of the supply, which  ``ir``               yes, on the
                       leaves 1.45% and 2.09% of a 3% die budget                       specified
                       to the top                                                      SRAM power
-Power on the workload 97.2 mW at TT                              ``power``            yes
-SLVT share            6.1% of the final cells                    ``make check-slvt``
+Power on the workload 94.6 mW at TT, 32.45 mW of it logic        ``power``, ``goals`` yes
+                      (clock network 8.40, registers 13.97,
+                      combinational 10.08), the rest the SRAMs
+Cells                 72,010 in the final database, 10,157 um2,  ``goals``,
+                      2,141 of them hold buffers                 ``power-groups``
+SLVT share            1.8% of the final cells                    ``make check-slvt``
 Scan chains           12 chains of 928 to 929 flops              ``make check-scan``
 Scan shift            1,539 bits through all 12 chains with both ``make check-scan``
-                      clocks in phase, 467 of them wrong with
+                      clocks in phase, 383 of them wrong with
                       ``cfg_clk`` at half rate
 Die area              34,581.2 um2, the frozen outline           ``goals``
 Cycles a token        512 at rank 16 and 256 at rank 8           bench ``workload``

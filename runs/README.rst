@@ -533,3 +533,23 @@ that the stage does not give. Each record names the commit it ran on.
      - \-
      - \-
      - recovery.rst
+   * - release_v11
+     - 05fbb12
+     - release 1.1: clean build and sign-off, OPEN with only rtl's two tool: rows (2 h 29 min)
+     - +4.8
+     - 0.000
+     - 4.7
+     - 0
+     - 0
+     - 18,010
+     - release_v11.rst
+   * - CI
+     - 05fbb12
+     - ``.ci/run`` on a clean clone, beside the release run (pass, 794 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_v11.rst

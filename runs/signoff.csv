@@ -1,16 +1,17 @@
 name,figure,value
 lra_tile,bench_cycles_per_token,512
 lra_tile,bench_cycles_per_token_r8,256
-lra_tile,cell_area_um2,10855.2
+lra_tile,cell_area_um2,10157.3
 lra_tile,core_area_um2,33760.7
 lra_tile,die_area_um2,34581.2
 lra_tile,excepted_endpoints,4
 lra_tile,exceptions,4
-lra_tile,hold_slack_ns,0.006469
+lra_tile,hold_slack_ns,0.004746
+lra_tile,logic_power_mw,32.4503
 lra_tile,max_delays_ns,0.937
 lra_tile,period_ns,0.937
-lra_tile,power_mw,97.232
-lra_tile,setup_slack_ns,0.010503
+lra_tile,power_mw,94.6474
+lra_tile,setup_slack_ns,0.004789
 lra_tile,synth_cells,68533
-lra_tile,timed_endpoints,59045
-lra_tile,wire_length_um,652079
+lra_tile,timed_endpoints,59043
+lra_tile,wire_length_um,619164

@@ -8,15 +8,18 @@ correction to the base output. It holds a 16-token queue, an eight-way adapter c
 `fakeram_256x64` banks, an activation buffer (`fakeram_256x64`) and a base buffer
 (`fakeram_256x128`). The die carries 64 tiles, and we build `L` = 2 lanes (`runs/l_choice.rst`).
 
-![lra_tile, cells coloured by unit](doc/images/lra_tile_units_rebuild.png)
+![lra_tile, cells coloured by unit, clock tree and hold buffers](doc/images/lra_tile_units_v11.png)
 
-The picture is the final database of the rebuild of 9182586, which release 1.0 built again byte for
-byte, with each unit in its own colour and the routing left out (`flow/scripts/unit_picture.tcl`,
-reduced to 1000 px; `runs/rebuild.rst`). The
-SRAM columns A0 to A2 and A3 with the activation buffer stand in the west, B3 with the base buffer
-and B0 to B2 in the east. The shrink lanes sit in the west channel, the expand lanes in the east
-channel, and the weight-bus slice in its column at x = 92 um. Bus pins are on the west and east
-edges, ring pins north, and fill, miss and AXI pins south.
+The picture is the final database of the release run of 1.1 (`runs/release_v11.rst`), with the
+five largest units, the clock tree (dark green) and the hold buffers (blue) in their own colours,
+the other cells grey and the routing left out (`make unit-picture`, reduced to 1000 px). The
+legend counts the cells of each group. Release 1.0's final database, drawn the same way, had
+12,164 hold buffers spread over the whole die (`runs/release_v11.rst`). The SRAM columns A0 to A2
+and A3 with the activation buffer stand in the west, B3 with the base buffer and B0 to B2 in the
+east. The shrink lanes sit in the west channel, the expand lanes in the east channel, and the
+weight-bus slice in its column at x = 92 um. Bus pins are on the west and east edges, ring pins
+north, and fill, miss and AXI pins south. Most of the hold buffers left are on the SRAMs' inputs
+and the port paths.
 
 The specification is `doc/plan.rst`. The ports and registers are in `doc/interface.rst`, the review
 table in `doc/design_review.rst`, the protocol models in `doc/protocol_models.rst` and the notes for
@@ -24,12 +27,11 @@ the top in `doc/integration.rst`. Run records are in `runs/` (`runs/README.rst` 
 
 ## Targets and results
 
-The figures are those of the release run of 1.0 (`runs/release_v1.rst`): a clean clone of eb9395d
-built from an empty build folder and signed off by `make signoff SIGNOFF_ARGS=--record` (figures in
-`runs/signoff.csv`). Its final database and views are those of the rebuild of 9182586
-(`runs/rebuild.rst`) and of the clean build of 3916d14 byte for byte (the GDS and SPEF but for time
-stamps), and its figures are theirs. Figures at the SS corner include scan flops, clock gates, 5% OCV and the 28 ps
-setup uncertainty.
+The figures are those of the release run of 1.1 (`runs/release_v11.rst`): a clean clone of
+05fbb12 built from an empty build folder and signed off by `make signoff SIGNOFF_ARGS=--record`
+(figures in `runs/signoff.csv`). Release 1.0's figures stand in the table of releases below and in
+`runs/release_v1.rst`. Figures at the SS corner include scan flops, clock gates, 5% OCV and the
+28 ps setup uncertainty.
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
@@ -38,43 +40,49 @@ setup uncertainty.
 | Bench runs | all pass | 16 of 16 items, and on the netlists (gatesim 24 of 24) | release |
 | Mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 | release, `mutants` |
 | Line and branch coverage | 90% | 99.84% lines, 99.57% branches | release, `coverage` |
-| Placed cells | about 50,000 (estimate of the requirements) | 68,533 synthesized, 82,073 in the final database | release |
+| Placed cells | about 50,000 (estimate of the requirements); release 1.1: at most 76,000 | 68,533 synthesized, 72,010 in the final database | release, `goals` |
 | Die area, fixed at RTL freeze | 34,581.0 to 34,581.4 um² | 34,581.2 um² | release, `goals` |
-| SLVT share | at most 28% | 6.08% of cells | release, ECO and `check-slvt` |
-| Routed setup at SS with OCV | no negative slack | +31.7 ps, outputs +10.5 ps | release, `slack` |
-| Hold at FF | no negative slack | +6.5 ps | release, `slack` |
+| SLVT share | at most 28% | 1.76% of cells | release, ECO and `check-slvt` |
+| Routed setup at SS with OCV | no negative slack | +4.8 ps, outputs +7.1 ps | release, `slack` |
+| Hold at FF | no negative slack | +4.7 ps in both modes | release, `slack` |
 | Slew | 320 ps data, 60 ps clock at TT | no pin over; clock 29.7 ps | release, `electrical`, `clocks` |
-| Port registers against the mean clock arrival | within 46.85 ps | 19.7 ps at SS | release, `clocks` |
+| Port registers against the mean clock arrival | within 46.85 ps | 14.3 ps at SS | release, `clocks` |
 | Routing, DRC, LVS | no marker | 0 router markers; DRC and LVS pass | release |
 | Static IR drop at the M8 feed points | at most 3% per rail | VDD 1.55%, VSS 0.91% | release, `ir` |
-| Power on the workload at TT | none stated | 97.2 mW (estimate, typical-only SRAM views) | release, `power` |
+| Power on the workload at TT | none stated | 94.6 mW (estimate, typical-only SRAM views) | release, `power` |
+| Logic power on the workload at TT (release 1.1) | at most 33.28 mW, 5% under release 1.0's 35.03 | 32.45 mW | release, `goals` |
+| Hold buffers in the final database (release 1.1) | at most 3,000 | 2,141 | `make power-groups` on the byte-identical database of `build_3a53b5d` (`runs/recovery.rst`) |
 
 The own checks and their selftests pass on this build (`make checks check-selftest`): scan
-shift through 12 chains (1,539 bits, and 467 wrong with `cfg_clk` at half rate, as it must fail),
-four-state reset, SLVT 6.1%, one stage on 512 bus bits, the rank-vector read from 74 address flops,
+shift through the 12 chains as ordered after the clock tree (1,539 bits, and 383 wrong with
+`cfg_clk` at half rate, as it must fail),
+four-state reset, SLVT 1.8%, one stage on 512 bus bits, the rank-vector read from 74 address flops,
 the outline, and the views (abstract as the pin order and grid, 86 arcs a corner within 0.000 ps).
 Each selftest catches its bad input.
 
 ## State
 
-The design is not signed off. The sign-off of release 1.0 (eb9395d) ends SIGNOFF OPEN: 28 checks
-pass, and rtl stays open on its two `tool:` rows. The figures above are that release's.
+The design is not signed off. The sign-off of release 1.1 (05fbb12) ends SIGNOFF OPEN: every
+check passes but rtl, which stays open on its two `tool:` rows, as in release 1.0
+(`runs/release_v11.rst`). The figures above are that release's.
 
-Release 1.1, the power and area recovery at the frozen RTL, outline and pin order, is under way
-and open. Its targets are in `doc/plan.rst` (power and area recovery): at most 3,000 hold buffers
-and 76,000 cells in the final database, and logic power on the workload 5% below release 1.0's
-35.03 mW. Release 1.0 was measured for it (`runs/measure_v1.rst`, `make power-groups`): 12,164 hold
-buffers, 9,466 of them on scan hops, and clock buffers at 27% of logic power. The scan hops'
-hold gap between estimate and extraction was measured too (`runs/hop_gap.rst`, `make hop-gap`).
-The flow on main now orders the scan chains by clock leaf after the tree, repairs the hops with
-their own margins and one delay cell each, lets the functional hold repair use delay cells, and
-builds the tree in LVT. These changes have run to global route only, in trials on release 1.0's
-placement (`runs/recovery.rst`), so main's flow is ahead of every routed figure in this README.
-At global route it held 72,010 cells and 2,141 hold cells with no overflow and +24.0 ps of setup
-on the estimate, where release 1.0 held 12,164 hold cells. Power recovery on paths with slack is
-not in the flow yet, and the power target has not been measured. The
-two new goals, `placed_cells` and `logic_power_mw`, stand in `signoff/pending` until a build of
-that flow reaches the sign-off.
+Release 1.1 is the power and area recovery at the frozen RTL, outline and pin order. Its targets
+(`doc/plan.rst`, power and area recovery) are met: 2,141 hold buffers (at most 3,000), 72,010
+cells (at most 76,000) and 32.45 mW of logic power on the workload (at most 33.28 mW, 7.4% under
+release 1.0's 35.03 mW). The flow orders the scan chains by clock leaf after the tree, repairs the
+scan hops apart with their measured margins and one delay cell each, gives the functional hold
+repair delay cells, builds the tree in LVT, and in the ECO stage moves every logic cell with 10 ps
+of setup slack one threshold-voltage flavour slower (`runs/measure_v1.rst`, `runs/hop_gap.rst`,
+`runs/recovery.rst`). That recovery leaves many paths near its margin: setup at SS is +4.8 ps,
+where release 1.0 had +31.7 ps inside the block and +10.5 ps at the outputs, and the ECO stage's
+timing reads every setup endpoint within 0.15 ps of the sign-off's and every hold endpoint under
+30 ps within 0.3 ps (`make signoff-gap`, `runs/recovery.rst`).
+
+Not done in release 1.1: cells are not sized down on slack, since a smaller cell needs new
+placement and routing; the 10 `cfg_clk` delay stages stay, since they align `cfg_clk` with the
+`core_clk` tree for the synchronous crossings and draw 0.013 mW; the 994 port buffers (0.63 mW)
+were not looked at. The cause of the scan-enable hold miss that the clock-tree stage works round
+with delay cells was not found (`runs/recovery.rst`).
 
 What else stands open:
 
@@ -90,6 +98,12 @@ What else stands open:
   and instances were read and are the same, and detailed routing gave the same database. An earlier
   trial saw a 162-byte global-route difference of the same kind (`runs/release_v1.rst`,
   `runs/rebuild.rst`, `runs/release.rst`).
+- Release 1.1's two clean builds (3a53b5d with the ECO stage of fbf0da7, and 05fbb12) gave the same
+  databases and views byte for byte, the global-route database included (`runs/release_v11.rst`).
+- The final stage still reads the SDC before the parasitics, so its report takes the port budgets
+  from the placement estimate's mean arrival (hold +6.7 ps there, +4.7 ps in the sign-off); it
+  judges nothing, but its figures are not the sign-off's. The ECO stage's last batch (10 ps) keeps
+  13 of 2,656 swaps and costs minutes for little.
 - CI runs the mutants on 3 cores, after one run at 8 failed to start a bench ("Text file busy", a
   race in the sign-off's runner); that 3 makes the race less likely is reasoned, not measured.
 - Two mutants survive on argued invariants, each asserted on every bench run.
@@ -97,27 +111,28 @@ What else stands open:
 Closed: specification, interface (every case where requests meet has an outcome and a bench case or
 bound assertion), integration notes, review table, protocol models, reference model and bench,
 five full passes, the release runs and the rebuild with run records, stages redone by content,
-hand-off views with their own check, CI in 13 minutes (`runs/ci_time.rst`), release 1.0.
+hand-off views with their own check, CI in 13 minutes (`runs/ci_time.rst`), release 1.0, and
+release 1.1 with its three targets met.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit eb9395d (tag `v1.0`). `make signoff` from a clean checkout of it, with an
-empty build folder, rebuilt the block to GDS and the views in 2 h 20 min and ended SIGNOFF OPEN:
-28 checks pass, the committed abstract and SS, TT and FF timing models equal
-the built ones (`rebuilt`), and rtl stays open on its two `tool:` rows. The project's own checks and
-their selftests passed (`runs/release_v1.rst`). The release hands the abstract and timing models in
-`views/`, and from `make views` the GDS, the final netlist, its SPEF and the SDC of each mode, with
-the notes in `doc/integration.rst`.
+Tags do not reach this repository, so each release is named by its commit. Each was built from a
+clean checkout with an empty build folder by `make signoff SIGNOFF_ARGS=--record`.
 
-What is not signed off: the sign-off's rtl check does not prove the netlist equal to the RTL. It
-fails already on the synthesized netlist, before any flow step, while all 859 outputs are proved
-equal, and stays open as a `tool:` row (`runs/rebuild.rst`); equiv proves the final netlist equal
-to the synthesized one, and the bench passes on both netlists.
-`signoff run --release` was not run, since the sign-off does not pass. Power figures rest on the
-typical-only SRAM views and are estimates.
+| Release | Commit | Sign-off | Main figures | What changed |
+|---|---|---|---|---|
+| 1.0 | eb9395d | OPEN: 28 pass, rtl two `tool:` rows | 82,073 cells, 12,164 hold buffers, logic 35.03 mW of 97.2 mW, setup +31.7 ps (outputs +10.5), hold +6.5 ps, 2 h 20 min (`runs/release_v1.rst`) | first release |
+| 1.1 | 05fbb12 | OPEN: every check but rtl, two `tool:` rows | 72,010 cells, 2,141 hold buffers, logic 32.45 mW of 94.6 mW, setup +4.8 ps (outputs +7.1), hold +4.7 ps, 2 h 29 min (`runs/release_v11.rst`) | power and area recovery; RTL, outline, pins and interface as 1.0 |
 
-An earlier tag `v1.0` was set on 6a56870, from the release build of 4121c59 (`runs/release.rst`),
-whose own clean checkout was never built; the release is now eb9395d, whose clean checkout was.
+Each release hands the abstract and timing models in `views/`, and from `make views` the GDS, the
+final netlist, its SPEF and the SDC of each mode, with the notes in `doc/integration.rst`.
+
+What is not signed off in either: the sign-off's rtl check does not prove the netlist equal to the
+RTL. It fails already on the synthesized netlist, before any flow step, while all 859 outputs are
+proved equal, and stays open as a `tool:` row (`runs/rebuild.rst`); equiv proves the final netlist
+equal to the synthesized one, and the bench passes on both netlists. `signoff run --release` was
+not run, since the sign-off does not pass. Power figures rest on the typical-only SRAM views and
+are estimates.
 
 ## RTL freeze
 
