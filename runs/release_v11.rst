@@ -122,6 +122,15 @@ inside the block: 23,010 cells went one flavour slower down to a 10 ps margin on
 reading, and the port budgets moved with the flops' clock pins, which leaves +4.8 ps. The run time
 grew by the ECO stage's 12 minutes.
 
+Pictures
+--------
+
+``doc/images/lra_tile_units_v11.png`` is ``flow/scripts/unit_picture.tcl`` (``make unit-picture``)
+run on the final database of ``build_3a53b5d``, which is this run's byte for byte, and
+``doc/images/lra_tile_units_v10.png`` the same script on release 1.0's final database; both were
+reduced to 1000 px with ImageMagick's ``convert``. The blue hold buffers, spread over the whole
+die in release 1.0, are left mostly along the inner edge of the west SRAM column and the south edge.
+
 Against the README
 ------------------
 

@@ -14,12 +14,13 @@ The picture is the final database of the release run of 1.1 (`runs/release_v11.r
 five largest units, the clock tree (dark green) and the hold buffers (blue) in their own colours,
 the other cells grey and the routing left out (`make unit-picture`, reduced to 1000 px). The
 legend counts the cells of each group. Release 1.0's final database, drawn the same way, had
-12,164 hold buffers spread over the whole die (`runs/release_v11.rst`). The SRAM columns A0 to A2
+12,164 hold buffers spread over the whole die (`doc/images/lra_tile_units_v10.png`,
+`runs/release_v11.rst`). The SRAM columns A0 to A2
 and A3 with the activation buffer stand in the west, B3 with the base buffer and B0 to B2 in the
 east. The shrink lanes sit in the west channel, the expand lanes in the east channel, and the
 weight-bus slice in its column at x = 92 um. Bus pins are on the west and east edges, ring pins
-north, and fill, miss and AXI pins south. Most of the hold buffers left are on the SRAMs' inputs
-and the port paths.
+north, and fill, miss and AXI pins south. Of the hold buffers left, 1,009 serve ports, 586
+functional paths and 546 scan hops (`runs/recovery.rst`).
 
 The specification is `doc/plan.rst`. The ports and registers are in `doc/interface.rst`, the review
 table in `doc/design_review.rst`, the protocol models in `doc/protocol_models.rst` and the notes for
