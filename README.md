@@ -104,7 +104,7 @@ What else stands open:
 - The final stage still reads the SDC before the parasitics, so its report takes the port budgets
   from the placement estimate's mean arrival (hold +6.7 ps there, +4.7 ps in the sign-off); it
   judges nothing, but its figures are not the sign-off's. The ECO stage's last batch (10 ps) keeps
-  13 of 2,656 swaps and costs minutes for little.
+  13 of 2,656 swaps and saves little.
 - CI runs the mutants on 3 cores, after one run at 8 failed to start a bench ("Text file busy", a
   race in the sign-off's runner); that 3 makes the race less likely is reasoned, not measured.
 - Two mutants survive on argued invariants, each asserted on every bench run.
@@ -181,7 +181,8 @@ without timing-driven global placement and setup repair, which judge nothing tha
 `check-floorplan` look at and took 20 of its 27 minutes. That placement is not the product's; the
 setting is in the stage record, and `make place` and `make signoff` place the product with both
 steps. `.ci/run` passed in 743 s on a clean clone of 10fad0c with nothing beside it, and in 763 s
-on one of eb9395d beside the release run's first stages (`runs/ci_time.rst`).
+on one of eb9395d beside the release run's first stages (`runs/ci_time.rst`), and in 794 s on one
+of 05fbb12 beside release 1.1's run (`runs/release_v11.rst`).
 
 Each flow stage and hand-off view is redone when the content of its inputs changes, not their
 dates, so a fresh checkout with `build/` in place redoes nothing. Before a stage is considered, make
