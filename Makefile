@@ -18,6 +18,8 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 include eco/base_frame/base_frame.mk
+include eco/reset_fill/reset_fill.mk
+include scripts/round_trip.mk
 
 # Reference model and bench cases
 test-model:
@@ -74,8 +76,9 @@ unit-picture: $(FLOW_BUILD)/6_final.odb
 # early and check-floorplan judge constraints, taps, the floorplan and the scan
 # chains, not slack, and those steps took 20 of CI's 27 minutes
 # (runs/ci_time.rst). make place, make signoff and the product keep them.
-# eco-bench applies the patch of the ECO base_frame to a copy and runs that
-# configuration's lock, design and bench checks on it.
+# eco-bench and reset-fill-bench apply the patches of the ECOs base_frame and
+# reset_fill to copies and run each configuration's lock, design and bench
+# checks on its copy.
 CI_JOBS ?= 7
 CI_SETTINGS = CI_NICE="nice -n 5" UNIT_JOBS=2 BENCH_JOBS=2 MUTANTS_JOBS=3 COVERAGE_JOBS=3 \
   FLOW_PLACE_TIMING=0
@@ -83,7 +86,7 @@ CI_SETTINGS = CI_NICE="nice -n 5" UNIT_JOBS=2 BENCH_JOBS=2 MUTANTS_JOBS=3 COVERA
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-targets $(CI_SETTINGS)
 
-ci-targets: early check-floorplan test-model test-unit bench mutants coverage eco-bench
+ci-targets: early check-floorplan test-model test-unit bench mutants coverage eco-bench reset-fill-bench
 
 # Feed points of the ir check where the top's M8 straps cross the M7 supply
 # pins, printed for the [power] table of signoff/lra_tile.toml
@@ -119,11 +122,11 @@ signoff-gap: $(FLOW_BUILD)/5_3_eco.odb
 	  GAP_OUTPUT=$(FLOW_BUILD)/signoff_gap.tsv FLOW_THREADS=4 \
 	  openroad -exit -no_init -threads 4 scripts/signoff_gap.tcl
 
-# The whole sign-off of release 1.1 and then of the ECO base_frame, each
-# followed by the project's own checks, which run even when the sign-off
-# fails; the target fails if any does. The two run in turn: the ECO stage's
-# detailed route takes 30 GB, and beside the release's sign-off it was killed
-# for want of memory (runs/release_v12.rst).
+# The whole sign-off of release 1.1 and then of the ECOs base_frame and
+# reset_fill, each followed by the project's own checks, which run even when
+# the sign-off fails; the target fails if any does. They run in turn: an ECO
+# stage's detailed route takes 30 GB, and beside the release's sign-off it was
+# killed for want of memory (runs/release_v12.rst).
 SIGNOFF_ARGS ?=
 SIGNOFF_LOCK := build/signoff.lock
 
@@ -131,6 +134,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory release-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory reset-fill-signoff || status=1; \
 	exit $$status
 
 release-signoff: final views

@@ -185,9 +185,11 @@ yet run is planned and has no result.
 The review also left three points to the specification, which are now settled in the plan: a ring
 return whose tag is not in flight (Ring errors), the transmit credits after reset (Ring beats and
 credits), and the behaviour for long round trips (Long round trips). The review estimated the
-longest round trip at full rate as about 490 cycles at L = 4. The plan frees groups once the last
-expand pass has loaded its operands rather than at the end of the expand, which moves it to about
-540 at L = 4. At L = 2, which is built, it is about 1,060 cycles.
+longest round trip at full rate as about 490 cycles at L = 4. Measured on the bench at rank 16, with
+credits returned one cycle after each beat and every partner at full speed, the full rate holds up
+to a round trip of 476 cycles at L = 4 and 996 cycles at L = 2, which is built. Beyond that a token
+takes 257 cycles at 480 and 274.7 at 540 (L = 4), and 513 at 1,000 and 530.7 at 1,060 (L = 2)
+(``runs/round_trip.rst``).
 
 The reviewers also found these sound: the word layouts, the accumulation order, the base-buffer
 frame, the group counts at a 256-cycle round trip, the sustained rates of 256 and 128 cycles a
@@ -267,3 +269,100 @@ two long wires.
      - The ECO sign-off's verdict.
      - Passes: ``rtl`` passed on the ECO's configuration (11,300 registers, 859 outputs), so the
        ECO carries no ``tool:`` row, and its sign-off ended SIGNOFF PASS (``runs/release_v12.rst``).
+
+Functional ECO reset_fill
+-------------------------
+
+The mend of release 1.3 was reviewed before its layout in the same way: the requirements, the
+plan, the interface and the RTL change, with cases worked cycle by cycle and a small testbench of
+its own for the AXI cases across a reset. Rows F1 to F3 are the faults that the ECO mends, and rows
+F4 to F7 came up in the review and in the stage's netlist analysis. The reviewer found sound the
+list of gated outputs and the reset of each, that nothing taken internally in the first cycle of a
+reset survives it (every flop clears on the next edge, and ``req`` and ``ack`` are the only
+signals between the domains), the match exclusion against framing errors, retries and a header in
+the cycle of a reservation, and the other readers of the reservation and tag state
+(``lra_cache_ctrl``, ``lra_token_queue``, ``lra_miss_req``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 28 28 22 10
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - F1
+     - serious
+     - A domain's flops clear on the edge after its entry edge, so in the first cycle of a reset
+       every valid and ready keeps its value. A bus word offered then is taken at the next edge
+       and never leaves on ``wbus_out``, and the AXI readies stay high one ``cfg_clk`` cycle.
+     - Each of the 14 valid, ready and credit outputs is ANDed with the inverse of its domain's
+       synchronized reset.
+     - ``core_reset`` (idle reset with a bus word, resets on a ring beat and on a receive credit,
+       every core valid and ready checked from the cycle after the entry edge), ``base_frame`` and
+       ``cfg_reset`` (AXI readies and responses); a hand-made mutant of each gate.
+     - Fails on release 1.2's RTL, passes on the patched copy; each of the 14 gate mutants is
+       caught.
+   * - F2
+     - serious
+     - The core carries out a write of SCRATCH at its entry edge, and the slave samples the
+       acknowledge on the next ``cfg_clk`` edge, in the reset. The write is answered OKAY, and
+       SCRATCH reads 0 after the reset. A read is answered with the old value.
+     - The core's acknowledge to the slave is ANDed with the inverse of the core reset, so the
+       access waits and is carried out after the reset.
+     - ``core_reset``: a write and a read with the reset falling 1 to 10 cycles after the offer,
+       both ``cfg_clk`` phases; a hand-made mutant.
+     - Fails on release 1.2's RTL, passes on the patched copy; the mutant is caught.
+   * - F3
+     - serious
+     - The fill engine reports a good fill's end one cycle after the last beat, and the
+       reservation clears one cycle after that. A header taken right behind the last beat matches
+       the ended reservation and writes into a pair that tokens are reading, so beat 0 of rank 0
+       carries c485a566 where c36f6d5c is right.
+     - The match leaves out a pair whose ``done_valid`` is pending.
+     - ``mid_fill`` (the case at its cycles 215, 267, 471 and 472) and ``fill_errors`` (request
+       and retry answered back to back, early and late images right behind a good one, three good
+       images of different adapters back to back); six hand-made mutants of the exclusion.
+     - Fails on release 1.2's RTL (and the bound assertion ``fill_write_reserved`` fires), passes
+       on the patched copy; every mutant is caught.
+   * - F4
+     - minor
+     - The request from the slave to the core was left ungated, so the core could carry out an
+       access in the first cycle of a cfg reset, after the slave had raised ``req`` at the cfg
+       entry edge. The write took effect with no response, against the rule that the domain's
+       transfers at its entry edge are lost.
+     - ``req`` is ANDed with the inverse of the cfg reset, the mirror of F2. A write takes effect
+       only if the core carried it out at or before the cfg entry edge.
+     - ``base_frame`` and ``cfg_reset``: five writes of SCRATCH with the cfg reset falling from
+       two ``cfg_clk`` cycles before the offer to two after; a hand-made mutant.
+     - Passes on the patched copy; the mutant is caught.
+   * - F5
+     - serious
+     - The reset now reaches the valid and ready outputs, and the leaves of the synchronous reset
+       tree arrive 450 to 600 ps after the clock, against an inside share of 394 ps on the ring,
+       fill and miss ports.
+     - The stage lays its own reset lines from the synchronizer to each group of ports and
+       takes the AXI ports' reset from the cfg tree (906 ps budget).
+     - The ECO stage's report of every new path, and the ECO sign-off's ``slack`` and ``clocks``
+       (the synchronizers' second flops become port registers).
+     - Open until the release run.
+   * - F6
+     - note
+     - The core carries out a write one cycle before its entry edge, and the slave samples the
+       acknowledge at the entry edge, so the write is answered in the first cycle of the reset and
+       then cleared by it.
+     - None. Only the synchronizer's first stage knows of the reset earlier, and using it would
+       break the crossing rule. The interface and the integration notes state the outcome.
+     - ``core_reset``, the offsets whose response is registered at or before the entry edge.
+     - Stated; passes on the patched copy.
+   * - F7
+     - minor
+     - The interface gave as the reason that an access carried out twice is harmless that every
+       register write gives the same value again, which does not hold for a clear of ERROR
+       between two sets.
+     - The reset clears the first write, so the access takes effect once, on the reset
+       registers. The interface says so.
+     - The same ``core_reset`` cases.
+     - Stated.

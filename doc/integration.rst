@@ -34,10 +34,14 @@ Resets
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted and released asynchronously.
 Each passes two flops in its own domain, so it acts only while its clock runs. Hold each low for at
-least four cycles of its own clock. A domain enters reset on the second rising edge of its clock
-that samples the pin low, and a transfer that the tile accepts before then is lost with the reset.
-Readies rise in the second cycle after the reset ends, so a transfer offered in the first cycle
-waits one cycle and is then accepted. Both resets are held inactive during scan shift.
+least four cycles of its own clock. A domain enters reset on its entry edge, the second rising
+edge of its clock that samples the pin low, and a transfer that the tile accepts at or before that
+edge is lost with the reset, except that an AXI access which the core has already carried out
+keeps its effect. From the next cycle every valid and ready of the domain is low, so a
+transfer offered in the first cycle of the reset is not accepted, and the partner drops it or
+offers it again after the reset. Readies rise in the second cycle after the reset ends, so a
+transfer offered in the first cycle after it waits one cycle and is then accepted. Both resets are
+held inactive during scan shift.
 
 A core reset clears every descriptor, token, tag entry, group, credit and core-domain register, and
 the tile gives no output for the tokens it held. What becomes of a transfer under way on each port
@@ -60,7 +64,9 @@ East neighbour        Discards the beats it took of a corrected token that the r
 (next tile or the     the token never completes. Bus words that were inside the tile are lost.
 output collector)
 AXI master            Nothing. An access waits and is carried out after the reset, on the reset
-                      registers.
+                      registers, unless the slave sampled the core's acknowledge at or before the
+                      core's entry edge (interface specification, Where requests meet). A write
+                      answered then is cleared by the reset, like every register.
 ===================== ==============================================================================
 
 ``cfg_rst_n`` alone resets only the AXI slave. Tokens keep flowing and every register keeps its
@@ -138,8 +144,8 @@ Adapter fills and miss requests
 The tile asks the staging engine for an adapter with a 32-bit miss request: the adapter ID in bits
 15:0, the reserved pair in bits 17:16 and a retry flag in bit 31. The engine answers each request
 with one fill image of that ID. Images are matched to requests by ID only, so they may come in any
-order, but every image is sent whole and never interleaved with another. ``fill_in_ready`` may fall
-in any cycle.
+order, but every image is sent whole and never interleaved with another. ``fill_in_ready`` stays
+high from its rise after a reset until the next reset.
 
 An image is a header beat, then the A words in address order, then the B words, with
 ``fill_in_last`` on the final beat, which is 513 beats at rank 16 and 257 at rank 8. The header
@@ -150,7 +156,7 @@ The tile checks the framing of every image:
 
 - A header whose ID matches no reserved pair is discarded through ``fill_in_last`` and sets
   ERROR.FILL_UNMATCHED. This happens to an unrequested image, or to a second answer to a request
-  that was repeated.
+  that was repeated, also when it comes right behind the last beat of a good image of the same ID.
 - A matched image whose ``fill_in_last`` comes early or late, or whose rank is neither 8 nor 16,
   is discarded through ``fill_in_last`` and sets ERROR.FILL_FRAME. The tile then requests the
   adapter again with bit 31 set, and the engine must send the image again.
@@ -188,7 +194,8 @@ Port budgets
 ------------
 
 Every port is registered inside the block, except that ``wbus_in_valid`` also drives the bus
-slice's clock-gate enables. Outside delays count from the mean clock arrival at the port registers
+slice's clock-gate enables. The valid, ready and credit outputs pass one gate with the domain's
+synchronized reset after their flop, inside the same budget. Outside delays count from the mean clock arrival at the port registers
 and apply in both directions on an edge, and the inside share is the period less the outside delay
 and the 28 ps of setup uncertainty. The Liberty view carries the block's clock insertion delay.
 Drivers are ``BUFx2_ASAP7_75t_R`` with a 4 fF load, or 10 fF on the ring.

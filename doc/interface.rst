@@ -4,14 +4,20 @@ lra_tile interface
 The tile has two clock domains. Every port but AXI4-Lite is on ``core_clk``, and the AXI4-Lite
 slave is on ``cfg_clk``, which is ``core_clk`` divided by two with rising edges aligned. Every port
 is registered at the boundary. A flop stands right behind every input, and every output and every
-ready leaves from a flop. ``wbus_in_valid`` also reaches the bus slice's clock-gate enables, and
-it is the one input that goes past a first flop. Valid/ready ports transfer in a cycle where both
-are high, and a valid, once raised, is held with its data until the transfer. The ring has no
-ready and runs on credits instead.
+ready leaves from a flop. The valid, ready and credit outputs then pass one gate with the domain's
+synchronized reset. ``wbus_in_valid`` also reaches the bus slice's clock-gate enables, and it is
+the one input that goes past a first flop. Valid/ready ports transfer in a cycle where both are
+high, and a valid, once raised, is held with its data until the transfer. The ring has no ready
+and runs on credits instead.
 
-While its domain is in reset, no port accepts a transfer. Every valid and ready of the domain is
-low, and beats offered on ``ring_rx`` or credits on ``ring_tx_credit`` are ignored. Readies rise in
-the second cycle after the reset ends (plan, section Resets).
+A domain enters reset on its entry edge, the second rising edge of its clock that samples its reset
+pin low. From the cycle after the entry edge its valid, ready and credit outputs are low, so no
+port accepts a transfer in any cycle of a reset, the first included. These outputs are
+``wbus_in_ready``, ``wbus_out_valid``, ``act_in_ready``, ``base_in_ready``, ``corr_out_valid``,
+``ring_tx_valid``, ``ring_rx_credit``, ``fill_in_ready`` and ``miss_out_valid`` in the core domain,
+and ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` in the cfg
+domain. Beats offered on ``ring_rx`` and credits on ``ring_tx_credit`` are ignored while the core
+is in reset. Readies rise in the second cycle after the reset ends (plan, section Resets).
 
 Ports
 -----
@@ -75,7 +81,8 @@ Bus
 
 Every word accepted on ``wbus_in`` leaves on ``wbus_out`` in order, unchanged, after exactly one
 register stage. The slice holds at most two words and passes one a cycle while ``wbus_out_ready``
-is high. Words inside are lost at a core reset.
+is high. Outside a reset and the cycle after it, ``wbus_in_ready`` is high exactly while fewer than
+two words are inside. Words inside are lost at a core reset.
 
 Activation
 ~~~~~~~~~~
@@ -115,8 +122,8 @@ Fill and miss request
 
 A fill is a header beat, then the A words in address order, then the B words, with ``fill_in_last``
 on the final beat (513 beats at rank 16, 257 at rank 8). Fills are sent whole, one after another,
-and are matched to requests by ID only, so they may come in any order. ``fill_in_ready`` may fall in
-any cycle.
+and are matched to requests by ID only, so they may come in any order. ``fill_in_ready`` stays high
+from its rise after a reset until the next reset.
 
 ======= =========================================
 Bits    Header field
@@ -205,6 +212,13 @@ that reserves its ID                           cycle before, so it matches nothi
                                                reservation still sends its request, and the answer
                                                fills the pair. Only an unrequested fill can come
                                                this early.
+Fill header right behind the last beat of a    The header matches nothing, because a pair whose
+good fill of the same ID                       fill ended without error on the beat before is
+                                               left out of the match, although its reservation
+                                               clears only one cycle later. It is discarded
+                                               through ``fill_in_last``, sets
+                                               ERROR.FILL_UNMATCHED and writes nothing, and tokens
+                                               on the adapter get the results of the first fill.
 Fill write and lane read of one adapter bank   Never in one cycle. A fill writes only its reserved
                                                pair, and a reserved pair has no references, so
                                                neither the shrink nor the expand reads its banks
@@ -265,7 +279,10 @@ ERROR set by the core and cleared by AXI in    The set wins for that bit.
 one cycle
 AXI write to TOKENS or MISSES as it increments Write ignored with OKAY. The count goes on.
 CONTROL.ACCEPT cleared as a first beat arrives A first beat in the cycle of the write may or may
-                                               not be accepted. No later one is accepted.
+                                               not be accepted. No later one is accepted. At the
+                                               ports, no first beat is accepted in or after the
+                                               first cycle in which the write's ``axi_bvalid`` is
+                                               high.
 AXI write and read of one register, both       Whenever the slave is free to start an access, it
 complete at once                               starts a complete write (AW and W held) ahead of a
                                                held read, even one held earlier. A write and a
@@ -273,10 +290,22 @@ complete at once                               starts a complete write (AW and W
                                                value to the read, after the write response. Each
                                                is carried out whole.
 Counter read while it increments               Value of the core cycle of the access.
-AXI access during a core reset                 Waits and completes after the reset, on the reset
-                                               registers.
-AXI access during a cfg reset                  No response. A write may or may not have taken
-                                               effect, and a read response not yet taken is
+AXI access during a core reset                 The slave answers an access once it samples the
+                                               core's acknowledge, on a ``cfg_clk`` edge (every
+                                               second core edge), and the acknowledge is low from
+                                               the cycle after the core's entry edge. An access
+                                               whose acknowledge the slave samples at or before
+                                               that edge is answered as carried out before the
+                                               reset, and the reset clears what it wrote. Any
+                                               other access waits and is carried out after the
+                                               reset, on the reset registers, even if the core
+                                               had carried it out in the last cycles before the
+                                               reset. The reset clears what that first one
+                                               wrote, so the access takes effect once, on the
+                                               reset registers.
+AXI access during a cfg reset                  No response. A write takes effect only if the
+                                               core carried it out at or before the cfg entry
+                                               edge, and a read response not yet taken is
                                                withdrawn.
 Any transfer in the first cycle after either   Waits one cycle for its ready and is then accepted.
 reset
@@ -287,10 +316,13 @@ Reset in the middle of a transfer
 
 A core reset ends every transfer of the core domain where it stands, and the tile keeps nothing of
 it. The partner on each port is reset with the core and must drop its side in the same way. After
-the reset every count starts again from the first beat.
+the reset every count starts again from the first beat. The table gives what becomes of a transfer
+under way at the core's entry edge, one accepted at that edge included. A transfer offered in the
+cycle after the entry edge is not accepted, because the valids and readies of the domain are low
+then, and the partner drops it or offers it again after the reset.
 
 ============== ====================================================================================
-Port           A transfer under way when ``core_rst_n`` is asserted
+Port           A transfer under way at the core's entry edge
 ============== ====================================================================================
 ``wbus_in``,   Words inside the slice are lost. The next word accepted is the first one after the
 ``wbus_out``   reset, and it leaves after one register stage as usual.
@@ -308,12 +340,14 @@ Port           A transfer under way when ``core_rst_n`` is asserted
                must drop them and return no credit for them.
 ``ring_rx``    Beats in the receive buffer are lost, and the upstream holds 4 credits again. Beats
                and credits offered while the core is in reset are ignored.
-AXI4-Lite      The access waits and is carried out after the reset, on the reset registers.
+AXI4-Lite      The access waits and is carried out after the reset, on the reset registers, unless
+               the slave sampled its acknowledge at or before the entry edge (Where requests meet,
+               AXI access during a core reset).
 ============== ====================================================================================
 
-A ``cfg_rst_n`` alone ends only the AXI access under way. A write may or may not have taken effect
-and gets no response. A read response not yet taken is withdrawn, so ``axi_rvalid`` falls with the
-reset. Every core-domain port goes on as if nothing happened.
+A ``cfg_rst_n`` alone ends only the AXI access under way. It gets no response, and a write takes
+effect only if the core carried it out at or before the cfg entry edge. A read response not yet taken is withdrawn, so ``axi_rvalid`` falls in the
+``cfg_clk`` cycle after the cfg entry edge. Every core-domain port goes on as if nothing happened.
 
 Registers
 ---------
@@ -342,8 +376,9 @@ Address   Name      Access Reset        Fields
 0x014     TOKENS    RO     0            Tokens whose last beat was accepted on
                                         ``corr_out``, wraps
 0x018     MISSES    RO     0            Miss requests issued, retries included, wraps.
-                                        A request counts when issued, up to two
-                                        requests ahead of ``miss_out``.
+                                        A request counts when it enters the port slice
+                                        of ``miss_out``, so the count runs at most two
+                                        requests ahead of those taken there.
 0x01C     SCRATCH   RW     0
 0x020+4i  TAG0..7   RO     0            Half i (pair i/2, half i%2): [15:0] ID, [17:16]
                                         state (0 invalid, 1 filling, 2 valid), [18] rank 16,
@@ -352,7 +387,9 @@ Address   Name      Access Reset        Fields
 
 A resident rank-16 adapter shows in both halves of its pair, each with its ID, state 2 and bit 18
 set. From the header of a rank-16 fill to its last beat, both halves show state 1 with the ID being
-filled. Fields not listed read 0.
+filled. A FILLING half has bit 18 set from a rank-16 header of its pair until a rank-8 header, and
+clear before any header. An INVALID half may show the ID and bit 18 that it last held (for example
+0x00040F02, state 0 with bit 18 set and ID 0x0F02). Fields not listed read 0.
 
 ERROR.BASE_FRAME exists from release 1.2 on. In release 1.1 bit 5 of ERROR always reads 0 and a
 write to it does nothing. ID, PARAMS and every other register read the same in both releases, so

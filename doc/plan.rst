@@ -189,14 +189,17 @@ The rules are:
    becomes FILLING with the token's ID, and a valid adapter in the other half keeps its tag but is
    held. For a rank-16 adapter that is its upper entry. Younger queued tokens that hit on the pair
    go back to lookup.
-3. Fill. A header that matches the ID of a reserved pair fills that pair. A rank-16 header takes
-   both halves at the header, because its A words land in both from the first data beat. The held
-   half is invalidated there, and both halves show FILLING with the new ID until the last beat. A
-   rank-8 header fills the half chosen at reservation, which is the upper half if the lower holds a
-   valid rank-8 adapter and the upper is invalid, and otherwise the lower. A rank-16 adapter left in
-   the pair is invalidated at a rank-8 header too. A rank-8 adapter in the other half stays held
-   until the last beat is written and is then usable again. The fill never waits for a victim or
-   for a token.
+3. Fill. A header that matches the ID of a reserved pair fills that pair. It is matched against the
+   reservations of the cycle before, leaving out a pair whose fill ended without error on the beat
+   taken in the cycle before, because that reservation clears only one cycle later. A header right
+   behind the last beat of a good fill of the same ID therefore matches nothing (Fill errors). A
+   rank-16 header takes both halves at the header, because its A words land in both from the first
+   data beat. The held half is invalidated there, and both halves show FILLING with the new ID
+   until the last beat. A rank-8 header fills the half chosen at reservation, which is the upper
+   half if the lower holds a valid rank-8 adapter and the upper is invalid, and otherwise the
+   lower. A rank-16 adapter left in the pair is invalidated at a rank-8 header too. A rank-8
+   adapter in the other half stays held until the last beat is written and is then usable again.
+   The fill never waits for a victim or for a token.
 4. References. A token takes a reference on its half when its shrink starts and drops it when its
    expand ends. A reserved pair has none, so a fill never writes a slot that is being read.
 5. Misses of one ID. Only the first token reserves and requests. Later ones join through rule 1.
@@ -267,19 +270,26 @@ sustained rate at L = 2 is 512 cycles a token at rank 16 and 256 at rank 8 (256 
 The activation buffer sees 16 writes and 16 reads a token, and phases 1 and 3 of the base frame give
 256 slots per 512-cycle token against 32 needed.
 
-Group holding is counted from a token's finals. Draining and sending six beats takes about 20
-cycles, the round trip ``T`` follows, the last return is scaled within about 8 cycles, and the last
-expand pass loads its operands ``64*(r/L - 1)`` cycles after the expand starts, which is 448 cycles
-at L = 2 and rank 16. A rank-16 token therefore holds its groups for about ``T + 476`` cycles. At
-``T = 256`` that is 732 cycles against a new token every 512, so at most two tokens hold groups and
-the 48 entries cover the round trip of the requirements with room to spare. Three rank-16 tokens
-hold all six groups, and token ``n + 3`` needs groups 1,536 cycles after token ``n``, so the full
-rate holds up to ``T`` of about 1,060 cycles. Rank-8 tokens hold one group for about ``T + 220``
-cycles against a need every 1,536 (six groups at one token every 256), which allows about 1,300, so
-rank 16 sets the limit.
+The round trip ``T`` counts from the cycle a beat is sent on ``ring_tx`` to the cycle its sum is
+offered on ``ring_rx``. Group holding is counted from a token's finals. The finals drain into the
+file, the six beats of a rank-16 token leave one every six cycles, the round trip follows, the
+returns are scaled, and the last expand pass loads its operands ``64*(r/L - 1)`` cycles after the
+expand starts, which is 448 cycles at L = 2 and rank 16. Three rank-16 tokens hold all six groups,
+and token ``n + 3`` needs groups 1,536 cycles after token ``n``, so the full rate holds as long as a
+token holds its groups for at most 1,536 cycles.
 
-At L = 4 the same count gives ``T + 220`` cycles of holding at rank 16 against 768 cycles for three
-tokens, so the full rate would hold up to ``T`` of about 540 cycles.
+The figures below were measured on the bench at rank 16, with credits returned one cycle after each
+beat and every partner at full speed (``make round-trip``, ``runs/round_trip.rst``). At L = 2 the
+full rate holds up to ``T = 996``, which puts the holding at about ``T + 540`` cycles. At
+``T = 256`` that is about 800 cycles against a new token every 512,
+so at most two tokens hold groups and the 48 entries cover the round trip of the requirements with
+room to spare. A rank-8 token at L = 2 loads its last pass 192 cycles after its expand starts, as a
+rank-16 token does at L = 4, and sends three beats instead of six, so it holds its group for less
+than the ``T + 292`` cycles of that case. It needs a group every 1,536 cycles (six groups at one
+token every 256), which allows ``T`` above 1,200, so rank 16 sets the limit.
+
+At L = 4 three rank-16 tokens need groups every 768 cycles. The full rate holds up to ``T = 476``,
+which puts the holding at about ``T + 292`` cycles.
 
 Special cases
 -------------
@@ -287,33 +297,45 @@ Special cases
 Long round trips
 ~~~~~~~~~~~~~~~~
 
-Beyond a round trip of about 1,060 cycles, finals wait in the result stage for groups, the shrink
-stalls under start-rule condition 5, and the tile slows to about ``(T + 476)/3`` cycles a token at
-rank 16 (about 825 at ``T = 2,000``). At L = 4 the limit is about 540 cycles and the rate
-``(T + 220)/3`` (about 400 at ``T = 1,000``). Nothing deadlocks and no value changes. The same
-holds when one tile's partials come thousands of cycles late because its fill came late. Every tile
-then waits on that token's sum with its oldest groups, and resumes when it returns.
+Beyond the full-rate limit (``T = 996`` at L = 2, 476 at L = 4), finals wait in the result stage for
+groups, the shrink stalls under start-rule condition 5, and the tile slows. Measured as in Rates and
+margins, a rank-16 token takes 513 cycles at ``T = 1,000`` and 530.7 at ``T = 1,060`` at L = 2, and
+257 cycles at ``T = 480`` and 274.7 at ``T = 540`` at L = 4. The tokens then leave in groups of
+three, 520, 520 and 552 cycles apart at L = 2 and ``T = 1,060``. Nothing deadlocks and no value
+changes. The same holds when one tile's partials come thousands of cycles late because its fill came
+late. Every tile then waits on that token's sum with its oldest groups, and resumes when it returns.
 
 Resets
 ~~~~~~
 
-Both resets are sampled by two flops in their own domain. A domain enters reset on the second
-rising edge of its clock that samples its reset pin low, and leaves it on the second edge that
-samples the pin high. The integration notes give the shortest pulse.
+Both resets are sampled by two flops in their own domain. A domain enters reset on its entry edge,
+the second rising edge of its clock that samples its reset pin low, and leaves it on the second edge
+that samples the pin high. Its flops clear on the edge after the entry edge. The integration notes
+give the shortest pulse.
 
 ``core_rst_n`` alone resets the whole core domain: descriptors, tokens in flight (which give no
 output), tag entries (all INVALID), groups, transmit credits (18), the receive buffer, the bus
 slice and the core-domain registers. The staging engine, the ring and both bus neighbours are
-reset with it. An AXI access that meets a core reset is carried out after the reset ends, on the
-reset registers.
+reset with it.
 
 ``cfg_rst_n`` alone resets only the AXI slave. Tokens keep flowing, and every register keeps its
-value. An access in progress gets no response and may or may not have taken effect. After the reset
-the slave starts a new access only once the core has dropped its acknowledge.
+value. An access in progress gets no response, and a write takes effect only if the core carried it
+out at or before the cfg entry edge. After the reset the slave starts a new access only once the
+core has dropped its acknowledge.
 
-While a domain is in reset, every valid and ready of its ports is low. Readies come from flops, so
-they rise in the second cycle after the reset ends. A transfer offered in the first cycle after the
-reset is therefore accepted one cycle later, and nothing is lost.
+Every valid and ready output of a domain (``ring_rx_credit`` included) is gated with its
+synchronized reset, so it is low from the cycle after the entry edge and nothing is taken in the
+first cycle of a reset. A transfer offered there is not accepted, and its partner drops it or offers
+it again after the reset. What the domain holds at the entry edge, a transfer accepted at that edge
+included, is lost with the reset, except that an AXI access which the core has already carried out
+keeps its effect. Readies come from flops, so they rise in the second cycle after
+the reset ends. A transfer offered in the first cycle after the reset is therefore accepted one
+cycle later, and nothing is lost.
+
+The request from the AXI slave to the core is gated with the cfg reset, and the core's acknowledge
+with the core reset, so neither side acts on the other while it is in reset. The interface
+specification (Where requests meet, AXI access during a core reset) gives the outcome of an access
+across a core reset.
 
 Ring errors
 ~~~~~~~~~~~
@@ -327,19 +349,22 @@ buffer full breaks the credit rule. It is dropped without a credit and sets ERRO
 Fill errors
 ~~~~~~~~~~~
 
-A header that matches no reserved pair is discarded through ``fill_in_last`` and sets
-ERROR.FILL_UNMATCHED. A matched fill whose ``fill_in_last`` comes early or late, or whose rank is
-not 8 or 16, sets ERROR.FILL_FRAME, is discarded through ``fill_in_last`` and is requested again
-with the retry bit set. Its reserved entry stays FILLING. A header with a bad rank is discarded
-whole and writes nothing. Under a legal header the fill writes only inside the reserved slot and
-drops the words past its count.
+A header that matches no reserved pair is discarded through ``fill_in_last``, writes nothing and
+sets ERROR.FILL_UNMATCHED. A matched fill whose ``fill_in_last`` comes early or late, or whose rank
+is not 8 or 16, sets ERROR.FILL_FRAME, is discarded through ``fill_in_last`` and is requested again
+with the retry bit set. Its reserved entry stays FILLING. FILL_FRAME is set at the first beat that
+shows the error (a header with a bad rank or with ``fill_in_last``, an early ``fill_in_last``, or
+the last counted word without ``fill_in_last``), and the retry is issued at ``fill_in_last``. A
+header with a bad rank is discarded whole and writes nothing. Under a legal header the fill writes
+only inside the reserved slot and drops the words past its count.
 
 What becomes of the other half of the pair depends on the header. After a rank-8 header, a held
 rank-8 adapter there stays held until a later fill of the pair ends without error, or until a later
-header says rank 16. After a bad-rank header it stays held the same way. A rank-16 header
-has already taken the other half, so that half stays FILLING with the reserved ID, and the adapter
-that was held in it is gone even if the next image says rank 8. Tokens that reserved or joined the
-fill follow every header and take the rank of the fill that ends without error.
+header says rank 16. After a bad-rank header it stays held the same way. A rank-16 header has
+already taken the other half, so that half stays FILLING with the reserved ID until a later rank-8
+header with words makes it INVALID. The adapter that was held in it is gone either way. Tokens
+that reserved or joined the fill follow every header and take the rank of the fill that ends
+without error.
 
 A core reset in mid-fill leaves no partial adapter behind, because every entry returns to INVALID
 and the staging engine forgets the fill.
@@ -449,7 +474,8 @@ Any port in shift (10 ns)            3 ns       6.97 ns
 Every input goes to a flop, and every output and ready leaves from one. The one exception is
 ``wbus_in_valid``, which reaches the clock-gate enables of the bus slice in its column, so each
 of those gates serves at most 128 flops behind one buffer level.
-``wbus_out_ready`` stops at the slice's pointer and count flops.
+``wbus_out_ready`` stops at the slice's pointer and count flops. The valid and ready outputs and
+``ring_rx_credit`` pass one gate with the synchronized reset after their flop (Resets).
 
 The internal paths to watch are the accumulate loop (two stages), the rank-vector read (about
 510 ps at RVT, estimate), and the bank select (SRAM output at 218 ps plus 10% derate, 4-to-1
@@ -690,6 +716,40 @@ The design's bench can hold twelve runs, and release 1.1 uses all twelve. The pa
 therefore runs ``base_frame`` in place of ``cfg_reset`` in its ``design.json``, and ``base_frame``
 first repeats the traffic and configuration resets of ``cfg_reset``. The sign-off's second build of
 the bench, which coverage and mutants use, runs both.
+
+Functional ECO reset_fill (release 1.3)
+---------------------------------------
+
+Release 1.3 mends two faults of release 1.2 in one functional ECO on release 1.2's layout. First, a
+domain's flops clear on the edge after its entry edge, so in the first cycle of a reset every valid
+and ready kept its value and a port could take a transfer that the reset then dropped. The core's
+acknowledge to the AXI slave did the same, so an access that the core carried out just before its
+reset was answered and then cleared. Second, the fill engine reports the end of a fill one cycle
+after the last beat, and the reservation clears one cycle after that, so a header right behind the
+last beat of a good fill matched the ended reservation and wrote into the pair that tokens were
+reading.
+
+The mend is logic only (Resets, Adapter cache rule 3). Each of the 14 valid, ready and credit
+outputs is ANDed with the inverse of its domain's synchronized reset, the request to the core with
+the cfg reset and the acknowledge to the slave with the core reset. The fill engine leaves out of
+its match the pair whose ``done_valid`` is pending. No register is added, so the scan chains and
+their record stay as release 1.2 left them.
+
+The method is that of release 1.2. The RTL, bench, model and case changes are the patch
+``eco/reset_fill/reset_fill.patch``, which ``make reset-fill-src`` applies to a copy of release
+1.2's files (release 1.1's with ``base_frame.patch``). ``make reset-fill-synth`` synthesizes that
+copy with release 1.1's script as the reference of ``equiv``. The stage
+``eco/reset_fill/eco_stage.tcl`` makes the gate-level change on release 1.2's routed database by
+name, and the release's final stage and view rules write the ECO's GDS and views to
+``build/eco/reset_fill``. ``signoff/lra_tile_reset_fill.toml`` signs it off with the same limits,
+``[frozen]`` against release 1.2's database and the targets of release 1.2 (at most 100 cells
+added, none moved).
+
+The reset now reaches each valid and ready output through one gate, so those outputs are timed from
+the synchronizer's second flop as well as from their own register. The inside share of the
+tightest budget (ring, fill and miss request, 937 - 515 - 28 = 394 ps) leaves about 215 ps for the
+reset's distribution to the north and south edges after the flop's clock-to-output (about 80 ps at
+SS), the gate (32 to 52 ps), the port buffer and the pin wire. The stage times these paths.
 
 Verification
 ------------

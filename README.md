@@ -141,6 +141,15 @@ mutant draw reaches the changed lines rarely (once in eleven seeds), so ten hand
 them, each caught by the bench, stand beside it outside the sign-off; and the ECO stage keeps its
 own copy of two procedures of release 1.1's ECO stage, which stays as it is.
 
+Release 1.3, the functional ECO `reset_fill` on release 1.2's layout, is under way. It mends two
+faults of release 1.2's RTL: a port could take a transfer in the first cycle of a reset, which the
+reset then dropped (and the AXI slave could answer an access that the core reset then cleared), and
+a fill header right behind the last beat of a good fill of the same adapter matched the ended
+reservation and wrote into the resident pair (plan section "Functional ECO reset_fill", review rows
+F1 to F7). The RTL, bench, model and case changes are the patch `eco/reset_fill/reset_fill.patch`;
+its bench (`make reset-fill-bench`) passes, and every new check fails on release 1.2's RTL. Its
+layout stage and sign-off are not done yet.
+
 ## Releases
 
 Tags do not reach this repository, so each release is named by its commit. Releases 1.0 and 1.1
