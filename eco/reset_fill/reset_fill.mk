@@ -60,7 +60,7 @@ reset-fill-stage: $(RESET_FILL_FLOW)/5_5_reset_fill.odb
 $(RESET_FILL_FLOW)/5_5_reset_fill.odb: $(RESET_FILL_START) $(call reset_fill_record,reset_fill_stage)
 	mkdir -p $(RESET_FILL_FLOW)/logs
 	cp $(ECO_FLOW)/4_scan_chains.txt $(RESET_FILL_FLOW)/4_scan_chains.txt
-	export FLOW_INPUT=$< FLOW_OUTPUT=$@ ECO_CROSSING_PY=$(ECO_CROSSING_PY); \
+	export FLOW_INPUT=$< FLOW_OUTPUT=$@; \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(RESET_FILL_STAGE_TCL) 2>&1 | tee $(RESET_FILL_FLOW)/logs/5_5_reset_fill.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	export FLOW_INPUT=$@ ECO_IMAGE=$(RESET_FILL_FLOW)/5_5_reset_fill_zoom.png QT_QPA_PLATFORM=offscreen; \
