@@ -74,6 +74,9 @@ proc add_cell {name master_name x y} {
     error "no master $master_name"
   }
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  if {$inst eq "NULL"} {
+    error "cell $name exists already"
+  }
   lappend new_cells $inst
   dict set targets $inst [list $x $y]
   return $inst

@@ -196,14 +196,15 @@ if {$first_step eq "edit"} {
   }
 
   # Reset lines of the core ports
-  # The reset tree was built for the registers' full cycle, and on release
-  # 1.1's routed database its leaves at the core's edges arrived 450 to 600 ps
-  # after the synchronizer's clock at SS, past every core port budget. Each
-  # group of core ports within 30 um of each other therefore gets a line of
-  # its own from the synchronizer: inverters every 70 um at most, an odd
-  # number of them from next to the flop to next to the gates, so that the
-  # line ends in the inverse of the reset. The cfg ports have 940 ps of
-  # budget and take the nearest inverted net of their own tree.
+  # The reset tree was built for the registers' full cycle, and on the
+  # placement estimate of release 1.1's global route its leaves at the core's
+  # edges arrived 450 to 600 ps after the synchronizer's clock at SS, past
+  # every core port budget. Each group of core ports within 30 um of each
+  # other therefore gets a line of its own from the synchronizer: inverters
+  # every 70 um at most, an odd number of them from next to the flop to next
+  # to the gates, so that the line ends in the inverse of the reset. The cfg
+  # ports have 940 ps of budget and take the nearest inverted net of their own
+  # tree.
   #
   # QN of the synchronizer is an SDFHx1 output that drives the roots of the
   # tree (22 fF, a slew near 270 ps at SS). A BUFx12f next to the flop takes
@@ -298,126 +299,97 @@ if {$first_step eq "edit"} {
     puts "ECO: [lindex $decisions end]"
   }
 
-  # Acknowledge to the AXI slave
-  # The acknowledge flop of u_cfg_regs feeds both units through shared
-  # buffers. Every load whose cone reaches only u_axi_slave moves to a gated
-  # copy (OR2 with the core reset on an inverted net, AND2 with its inverse on
-  # a true one), and loads of u_cfg_regs keep the flop's own value. The reset
-  # comes from the nearest net of the lines, because the tree's leaves leave
-  # the path into cfg_clk only about 20 ps at SS (placement estimate).
-  set ack_flop [find_cell {u_cfg_regs.ack$_SDFF_PN0_}]
-  set ack_tree [output_tree $ack_flop]
-  set kinds [dict create]
-  proc load_kind {iterm} {
-    global ack_tree kinds
+  # Handshakes between the domains
+  # The acknowledge flop of u_cfg_regs and the request flop of u_axi_slave
+  # each feed both units through shared buffers, the request through the
+  # slave's own next state. Every load whose cone reaches only the other unit
+  # moves to a gated copy (OR2 with the reset on an inverted net, AND2 with
+  # its inverse on a true one), and the flop's own unit keeps the flop's
+  # value. The acknowledge takes the core reset from the nearest net of the
+  # lines, because the tree's leaves left its path into cfg_clk only about
+  # 20 ps at SS (placement estimate). The request takes the cfg reset from a
+  # buffer next to the cfg synchronizer.
+  proc load_kind {iterm tree unit} {
     set inst [$iterm getInst]
     set out [output_of $inst]
     if {[is_register $inst]} {
       set pin [[$iterm getMTerm] getName]
-      set kind [expr {$pin ni {SI SE} && [string match u_axi_slave.* [$inst getName]] ? "slave" : "core"}]
-    } elseif {[dict exists $ack_tree $out]} {
+      return [expr {$pin ni {SI SE} && [string match $unit.* [$inst getName]] ? "moved" : "kept"}]
+    }
+    if {[dict exists $tree $out]} {
       set found {}
       foreach load [$out getITerms] {
         if {[$load isInputSignal]} {
-          lappend found [load_kind $load]
+          lappend found [load_kind $load $tree $unit]
         }
       }
       set found [lsort -unique $found]
-      set kind [expr {[llength $found] == 1 ? [lindex $found 0] : "mixed"}]
-    } else {
-      set units [cone_units $out]
-      if {$units eq "u_axi_slave"} {
-        set kind slave
-      } elseif {"u_axi_slave" ni $units} {
-        set kind core
-      } else {
-        error "[$inst getName] reaches u_axi_slave and [join $units {, }]"
-      }
+      return [expr {[llength $found] == 1 ? [lindex $found 0] : "mixed"}]
     }
-    return $kind
+    set units [cone_units $out]
+    if {$units eq $unit} {
+      return moved
+    } elseif {$unit ni $units} {
+      return kept
+    }
+    error "[$inst getName] reaches $unit and [join $units {, }]"
   }
 
-  set ack_moves [dict create]
-  set ack_gates 0
-  set queue [list [pin_net $ack_flop QN]]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+  proc gate_handshake {flop unit domain name taps} {
+    global decisions reset_trees
+    set tree [output_tree $flop]
+    set moves [dict create]
+    set queue [list [pin_net $flop QN]]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        switch [load_kind $iterm $tree $unit] {
+          moved {dict lappend moves $net $iterm}
+          mixed {lappend queue [output_of [$iterm getInst]]}
+        }
       }
-      switch [load_kind $iterm] {
-        slave {dict lappend ack_moves $net $iterm}
-        mixed {lappend queue [output_of [$iterm getInst]]}
+    }
+    if {[dict size $moves] == 0} {
+      error "no load of [$flop getName] reaches $unit alone"
+    }
+    set count 0
+    dict for {net iterms} $moves {
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lassign [cell_centre [$iterm getInst]] load_x load_y
+        incr x [expr {$load_x / [llength $iterms]}]
+        incr y [expr {$load_y / [llength $iterms]}]
       }
+      set inverted [expr {[dict get $tree $net] == 0}]
+      set gate [add_cell reset_fill_${name}_[incr count] \
+        [expr {$inverted ? "OR2x2_ASAP7_75t_L" : "AND2x2_ASAP7_75t_L"}] $x $y]
+      set gated [new_net reset_fill_$name]
+      set polarity [expr {$inverted ? 0 : 1}]
+      set tap [nearest_net $taps $polarity [list $x $y]]
+      if {$tap eq ""} {
+        set tap [nearest_net [dict get $reset_trees $domain] $polarity [list $x $y]]
+      }
+      attach $gate A $net
+      attach $gate B $tap
+      attach $gate Y $gated
+      foreach iterm $iterms {
+        attach [$iterm getInst] [[$iterm getMTerm] getName] $gated
+      }
+      lappend decisions "$name: [$gate getName] on [$net getName] with [llength $iterms] loads moved, $domain reset from [[[$gate findITerm B] getNet] getName]"
+      puts "ECO: [lindex $decisions end]"
     }
-  }
-  if {[dict size $ack_moves] == 0} {
-    error "no load of [$ack_flop getName] reaches u_axi_slave alone"
-  }
-  dict for {net iterms} $ack_moves {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lassign [cell_centre [$iterm getInst]] load_x load_y
-      incr x [expr {$load_x / [llength $iterms]}]
-      incr y [expr {$load_y / [llength $iterms]}]
-    }
-    # ~ack | rst on an inverted net, ack & ~rst on a true one
-    set inverted [expr {[dict get $ack_tree $net] == 0}]
-    set gate [add_cell reset_fill_ack_[incr ack_gates] \
-      [expr {$inverted ? "OR2x2_ASAP7_75t_L" : "AND2x2_ASAP7_75t_L"}] $x $y]
-    set gated [new_net reset_fill_ack]
-    attach $gate A $net
-    attach $gate B [nearest_net [dict get $line_nets core] [expr {$inverted ? 0 : 1}] [list $x $y]]
-    attach $gate Y $gated
-    foreach iterm $iterms {
-      attach [$iterm getInst] [[$iterm getMTerm] getName] $gated
-    }
-    lappend decisions "acknowledge: [$gate getName] on [$net getName] with [llength $iterms] loads moved, core reset from [[[$gate findITerm B] getNet] getName]"
-    puts "ECO: [lindex $decisions end]"
   }
 
-  # Request to the core
-  # The slave's request flop has its functional loads in u_cfg_regs only, so
-  # all of them but the scan input move behind one OR2 of its inverted output
-  # with the cfg reset. The reset comes from a buffer next to the cfg
-  # synchronizer, like the acknowledge's from the core one, because the tree
-  # was built for the registers' full cycle and this path has one core cycle.
-  set req_flop [find_cell {u_axi_slave.req$_SDFFE_PN0P_}]
-  set req_net [pin_net $req_flop QN]
-  set req_loads [lmap iterm [$req_net getITerms] {
-    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI SE} ? $iterm : [continue]}}]
-  if {[llength $req_loads] == 0} {
-    error "[$req_flop getName] has no functional load"
-  }
-  foreach iterm $req_loads {
-    set units [expr {[is_register [$iterm getInst]] ? [lindex [split [[$iterm getInst] getName] .] 0] : [cone_units [output_of [$iterm getInst]]]}]
-    if {$units ne "u_cfg_regs"} {
-      error "[[$iterm getInst] getName] on [$req_net getName] reaches [join $units {, }]"
-    }
-  }
+  gate_handshake [find_cell {u_cfg_regs.ack$_SDFF_PN0_}] u_axi_slave core acknowledge [dict get $line_nets core]
   if {![dict exists $relieved cfg]} {
     relieve cfg
   }
-  set x 0
-  set y 0
-  foreach iterm $req_loads {
-    lassign [cell_centre [$iterm getInst]] load_x load_y
-    incr x [expr {$load_x / [llength $req_loads]}]
-    incr y [expr {$load_y / [llength $req_loads]}]
-  }
-  set gate [add_cell reset_fill_req OR2x2_ASAP7_75t_L $x $y]
-  set gated [new_net reset_fill_req]
-  attach $gate A $req_net
-  attach $gate B [dict get $relieved cfg]
-  attach $gate Y $gated
-  foreach iterm $req_loads {
-    attach [$iterm getInst] [[$iterm getMTerm] getName] $gated
-  }
-  lappend decisions "request: [$gate getName] on [$req_net getName] with [llength $req_loads] loads moved, cfg reset from [[[$gate findITerm B] getNet] getName]"
-  puts "ECO: [lindex $decisions end]"
+  gate_handshake [find_cell {u_axi_slave.req$_SDFFE_PN0P_}] u_cfg_regs cfg request [dict get $line_nets cfg]
 
   # Header match of the fill engine
   # match[p] needs ~(done_valid & done_pair == p) as well. u_cache_ctrl already
@@ -551,12 +523,20 @@ if {$first_step eq "edit"} {
   # estimate here, and the reset paths to the ports are judged against their
   # budgets before any routing is spent on them.
   estimate_parasitics -placement
+  set short {}
   dict for {port domain} $port_domains {
     set path [lindex [find_timing_paths -from [get_pins "[[dict get $reset_flops $domain] getName]/CLK"] \
       -to [get_ports $port] -path_delay max -corner slow] 0]
-    puts [format "ECO: estimate, reset to %s: %.1f ps at SS" $port [get_property $path slack]]
+    set slack [get_property $path slack]
+    puts [format "ECO: estimate, reset to %s: %.1f ps at SS" $port $slack]
+    if {$slack < 0} {
+      lappend short $port
+    }
   }
   puts [format "ECO: estimate over the design: setup %.1f ps SS, hold %.1f ps FF" {*}[design_slack]]
+  if {[llength $short] > 0} {
+    error "reset misses the budget of [join $short {, }] on the estimate"
+  }
 
   # Nets to route
   # Nets whose M1 or M2 wires cross a new cell would short to its pins, so
