@@ -196,15 +196,14 @@ if {$first_step eq "edit"} {
   }
 
   # Reset lines of the core ports
-  # The reset tree was built for the registers' full cycle, and on the
-  # placement estimate of release 1.1's global route its leaves at the core's
-  # edges arrived 450 to 600 ps after the synchronizer's clock at SS, past
-  # every core port budget. Each group of core ports within 30 um of each
-  # other therefore gets a line of its own from the synchronizer: inverters
-  # every 70 um at most, an odd number of them from next to the flop to next
-  # to the gates, so that the line ends in the inverse of the reset. The cfg
-  # ports have 940 ps of budget and take the nearest inverted net of their own
-  # tree.
+  # The reset tree was built for the registers' full cycle, and on release
+  # 1.1's placed database (placement estimate, ideal clock) its leaves at the
+  # core's edges arrived 450 to 600 ps after the clock edge at SS, past every
+  # core port budget. Each group of core ports within 30 um of each other
+  # therefore gets a line of its own from the synchronizer: inverters every
+  # 70 um at most, an odd number of them from next to the flop to next to the
+  # gates, so that the line ends in the inverse of the reset. The cfg ports
+  # have 940 ps of budget and take the nearest inverted net of their own tree.
   #
   # QN of the synchronizer is an SDFHx1 output that drives the roots of the
   # tree (22 fF, a slew near 270 ps at SS). A BUFx12f next to the flop takes
@@ -721,9 +720,9 @@ foreach mode {func shift} {
     set flop [expr {$domain eq "cfg" ? {u_cfg_rst_sync.hold$_DFF_P_} : {u_core_rst_sync.hold$_DFF_P_}}]
     foreach {min_max corner} {max slow min fast} {
       set paths [find_timing_paths -from [get_pins "$flop/CLK"] -to [get_ports $port] -path_delay $min_max -corner $corner]
-      set slack([string equal $min_max max]) [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "untimed"}]
+      set path_slack([string equal $min_max max]) [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "untimed"}]
     }
-    puts $report [format "  %-5s %-44s %10s %10s" $mode "reset to $port" $slack(1) $slack(0)]
+    puts $report [format "  %-5s %-44s %10s %10s" $mode "reset to $port" $path_slack(1) $path_slack(0)]
   }
   puts $report [format "  %-5s worst over the design: setup %.1f ps SS, %.1f ps FF; hold %.1f ps SS, %.1f ps FF" $mode \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -max -corner fast] \

@@ -47,6 +47,10 @@ reset-fill-synth: reset-fill-src
 
 # Gate-level change on release 1.2's routed database
 # The ECO adds no register, so base_frame's chain record stands and is copied.
+# The stage writes its database before extraction and its report after, so a
+# failed run removes the database, which would otherwise pass for a finished
+# one. ECO_FROM=route or report in the environment restarts the stage from
+# the database of the step before (eco_stage.tcl).
 RESET_FILL_START := $(ECO_FLOW)/5_4_base_frame.odb
 RESET_FILL_STAGE_TCL := eco/reset_fill/eco_stage.tcl
 RESET_FILL_PICTURE_TCL := eco/reset_fill/eco_picture.tcl
@@ -62,7 +66,7 @@ $(RESET_FILL_FLOW)/5_5_reset_fill.odb: $(RESET_FILL_START) $(call reset_fill_rec
 	cp $(ECO_FLOW)/4_scan_chains.txt $(RESET_FILL_FLOW)/4_scan_chains.txt
 	export FLOW_INPUT=$< FLOW_OUTPUT=$@; \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(RESET_FILL_STAGE_TCL) 2>&1 | tee $(RESET_FILL_FLOW)/logs/5_5_reset_fill.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 	export FLOW_INPUT=$@ ECO_IMAGE=$(RESET_FILL_FLOW)/5_5_reset_fill_zoom.png QT_QPA_PLATFORM=offscreen; \
 	  $(OPENROAD) -exit -no_init -threads 4 $(RESET_FILL_PICTURE_TCL) 2>&1 | tee $(RESET_FILL_FLOW)/logs/5_5_reset_fill_zoom.log; \
 	  test $${PIPESTATUS[0]} -eq 0
