@@ -303,8 +303,9 @@ the cycle of a reservation, and the other readers of the reservation and tag sta
      - ``core_reset`` (idle reset with a bus word, resets on a ring beat and on a receive credit,
        every core valid and ready checked from the cycle after the entry edge), ``base_frame`` and
        ``cfg_reset`` (AXI readies and responses); a hand-made mutant of each gate.
-     - Fails on release 1.2's RTL, passes on the patched copy; each of the 14 gate mutants is
-       caught.
+     - Fails on release 1.2's RTL, passes on the patched copy and on both netlists of the
+       release build (``gatesim`` 24 of 24); each of the 14 gate mutants is caught
+       (``runs/release_v13.rst``).
    * - F2
      - serious
      - The core carries out a write of SCRATCH at its entry edge, and the slave samples the
@@ -314,7 +315,8 @@ the cycle of a reservation, and the other readers of the reservation and tag sta
        access waits and is carried out after the reset.
      - ``core_reset``: a write and a read with the reset falling 1 to 10 cycles after the offer,
        both ``cfg_clk`` phases; a hand-made mutant.
-     - Fails on release 1.2's RTL, passes on the patched copy; the mutant is caught.
+     - Fails on release 1.2's RTL, passes on the patched copy and on both netlists; the mutant
+       is caught.
    * - F3
      - serious
      - The fill engine reports a good fill's end one cycle after the last beat, and the
@@ -326,7 +328,7 @@ the cycle of a reservation, and the other readers of the reservation and tag sta
        and retry answered back to back, early and late images right behind a good one, three good
        images of different adapters back to back); six hand-made mutants of the exclusion.
      - Fails on release 1.2's RTL (and the bound assertion ``fill_write_reserved`` fires), passes
-       on the patched copy; every mutant is caught.
+       on the patched copy and on both netlists; every mutant is caught.
    * - F4
      - minor
      - The request from the slave to the core was left ungated, so the core could carry out an
@@ -337,7 +339,7 @@ the cycle of a reservation, and the other readers of the reservation and tag sta
        only if the core carried it out at or before the cfg entry edge.
      - ``base_frame`` and ``cfg_reset``: five writes of SCRATCH with the cfg reset falling from
        two ``cfg_clk`` cycles before the offer to two after; a hand-made mutant.
-     - Passes on the patched copy; the mutant is caught.
+     - Passes on the patched copy and on both netlists; the mutant is caught.
    * - F5
      - serious
      - The reset now reaches the valid and ready outputs, and the leaves of the synchronous reset
@@ -347,7 +349,9 @@ the cycle of a reservation, and the other readers of the reservation and tag sta
        takes the AXI ports' reset from the cfg tree (906 ps budget).
      - The ECO stage's report of every new path, and the ECO sign-off's ``slack`` and ``clocks``
        (the synchronizers' second flops become port registers).
-     - Open until the release run.
+     - Passes: reset to port 70.5 ps or more at SS, hold 37.0 ps or more at FF on every new
+       path, the synchronizers 18 and 25 ps from the mean arrival; ``slack`` and ``clocks`` pass
+       in the release build (``runs/release_v13.rst``).
    * - F6
      - note
      - The core carries out a write one cycle before its entry edge, and the slave samples the

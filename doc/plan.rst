@@ -749,7 +749,12 @@ The reset now reaches each valid and ready output through one gate, so those out
 the synchronizer's second flop as well as from their own register. The inside share of the
 tightest budget (ring, fill and miss request, 937 - 515 - 28 = 394 ps) leaves about 215 ps for the
 reset's distribution to the north and south edges after the flop's clock-to-output (about 80 ps at
-SS), the gate (32 to 52 ps), the port buffer and the pin wire. The stage times these paths.
+SS), the gate (32 to 52 ps), the port buffer and the pin wire. The leaves of the synchronous reset
+tree arrive 450 to 600 ps after the clock at the edges, so the stage lays reset lines of its own
+from a buffer next to the core synchronizer to each group of core ports (odd chains of INVx4 at
+most 70 um apart). The cfg ports, with 906 ps, take the nearest net of the cfg tree, and the
+request and acknowledge gates take buffers next to their synchronizers. The stage adds 41 cells in
+all and times every new path (``runs/eco_reset_fill.rst``).
 
 Verification
 ------------

@@ -583,3 +583,35 @@ that the stage does not give. Each record names the commit it ran on.
      - \-
      - \-
      - release_v12.rst
+   * - CI
+     - b994dd3
+     - ``.ci/run`` on a clean clone, beside the ECO trials (pass, 803 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_v13.rst
+   * - eco_reset_fill (first trial)
+     - b994dd3 and the stage of this record
+     - ECO reset_fill without the request gate on release 1.2's routed database, final, views and
+       sign-off (gatesim fails in ``base_frame``)
+     - +5.3
+     - 0
+     - +4.2
+     - \-
+     - 0
+     - \-
+     - eco_reset_fill.rst
+   * - release_v13
+     - f767783 (stage), 7a076b0 (sign-off)
+     - releases 1.1 and 1.2 rebuilt from a clean clone, ECO reset_fill to GDS and views, SIGNOFF OPEN
+       (rtl, two ``tool:`` rows)
+     - +5.3
+     - 0
+     - +4.4
+     - \-
+     - 0
+     - 10,164.6
+     - release_v13.rst

@@ -30,3 +30,18 @@ lra_tile_base_frame,setup_slack_ns,0.006006
 lra_tile_base_frame,synth_cells,68583
 lra_tile_base_frame,timed_endpoints,59063
 lra_tile_base_frame,wire_length_um,619495
+lra_tile_reset_fill,bench_cycles_per_token,512
+lra_tile_reset_fill,bench_cycles_per_token_r8,256
+lra_tile_reset_fill,cell_area_um2,10164.6
+lra_tile_reset_fill,core_area_um2,33760.7
+lra_tile_reset_fill,die_area_um2,34581.2
+lra_tile_reset_fill,excepted_endpoints,4
+lra_tile_reset_fill,exceptions,4
+lra_tile_reset_fill,hold_slack_ns,0.004425
+lra_tile_reset_fill,max_delays_ns,0.937
+lra_tile_reset_fill,period_ns,0.937
+lra_tile_reset_fill,power_mw,94.6592
+lra_tile_reset_fill,setup_slack_ns,0.005328
+lra_tile_reset_fill,synth_cells,68576
+lra_tile_reset_fill,timed_endpoints,59063
+lra_tile_reset_fill,wire_length_um,620452

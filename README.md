@@ -35,7 +35,10 @@ The figures are those of the release run of 1.1 (`runs/release_v11.rst`): a clea
 28 ps setup uncertainty. The table shows release 1.1; release 1.2 (the ECO `base_frame`) changes
 only the rows it names, with figures from its release run (`runs/release_v12.rst`): 72,031 cells,
 setup +6.0 ps (outputs +6.8 ps), hold +4.3 ps, port registers 15.1 ps, 94.66 mW, IR drop
-unchanged, and its own targets of at most 100 cells added (21) and none moved (0).
+unchanged, and its own targets of at most 100 cells added (21) and none moved (0). Release 1.3
+(the ECO `reset_fill`) changes them again, with figures from its release build
+(`runs/release_v13.rst`): 72,072 cells, setup +5.3 ps, hold +4.4 ps, port registers 15.3 ps,
+94.66 mW, IR drop unchanged, 41 cells added and none moved, and mutants 100% (control 90%).
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
@@ -66,9 +69,11 @@ Each selftest catches its bad input.
 
 ## State
 
-The design is not signed off. The sign-off of release 1.1 (05fbb12) ends SIGNOFF OPEN: every
-check passes but rtl, which stays open on its two `tool:` rows, as in release 1.0
-(`runs/release_v11.rst`). The figures above are that release's.
+The design is not signed off. The current release is 1.3, the ECO `reset_fill`, whose sign-off
+ends SIGNOFF OPEN: every check passes but rtl, which stays open on the same two `tool:` rows as
+releases 1.0 and 1.1 (`runs/release_v13.rst`). The sign-off of release 1.1 (05fbb12) ends OPEN the
+same way (`runs/release_v11.rst`). The table above gives release 1.1's figures, and the paragraph
+above it those of releases 1.2 and 1.3.
 
 Release 1.1 is the power and area recovery at the frozen RTL, outline and pin order. Its targets
 (`doc/plan.rst`, power and area recovery) are met: 2,141 hold buffers (at most 3,000), 72,010
@@ -131,8 +136,10 @@ Closed: specification, interface (every case where requests meet has an outcome 
 bound assertion), integration notes, review table, protocol models, reference model and bench,
 five full passes, the release runs and the rebuild with run records, stages redone by content,
 hand-off views with their own check, CI in 13 to 16 minutes (`runs/ci_time.rst`,
-`runs/release_v12.rst`), release 1.0, release 1.1 with its three targets met, and release 1.2, the
-ECO `base_frame`, whose own configuration ends SIGNOFF PASS with its two targets met.
+`runs/release_v12.rst`), release 1.0, release 1.1 with its three targets met, release 1.2, the
+ECO `base_frame`, whose own configuration ends SIGNOFF PASS with its two targets met, and release
+1.3, the ECO `reset_fill`, with its two targets met and its configuration OPEN only on the rtl
+`tool:` rows.
 
 Open in release 1.2: the run was made in two halves on one clean build rather than as one `make
 signoff` of 84bdac3; the clock nets that the ECO's router rerouted keep single spacing; the worst
@@ -141,14 +148,39 @@ mutant draw reaches the changed lines rarely (once in eleven seeds), so ten hand
 them, each caught by the bench, stand beside it outside the sign-off; and the ECO stage keeps its
 own copy of two procedures of release 1.1's ECO stage, which stays as it is.
 
-Release 1.3, the functional ECO `reset_fill` on release 1.2's layout, is under way. It mends two
-faults of release 1.2's RTL: a port could take a transfer in the first cycle of a reset, which the
-reset then dropped (and the AXI slave could answer an access that the core reset then cleared), and
-a fill header right behind the last beat of a good fill of the same adapter matched the ended
-reservation and wrote into the resident pair (plan section "Functional ECO reset_fill", review rows
-F1 to F7). The RTL, bench, model and case changes are the patch `eco/reset_fill/reset_fill.patch`;
-its bench (`make reset-fill-bench`) passes, and every new check fails on release 1.2's RTL. Its
-layout stage and sign-off are not done yet.
+Release 1.3 (7a076b0 for the layout and sign-off, 5048f90 for the stage's report) is the
+functional ECO `reset_fill` on release 1.2's layout. It mends two faults of release 1.2's RTL: a
+port could take a transfer in the first cycle of a reset, which the reset then dropped (and the AXI
+slave could answer an access that the core reset then cleared), and a fill header right behind the
+last beat of a good fill of the same adapter matched the ended reservation and wrote into the
+resident pair (plan section "Functional ECO reset_fill", review rows F1 to F7). The RTL, bench,
+model and case changes are `eco/reset_fill/reset_fill.patch`, applied on top of
+`base_frame.patch` by `make reset-fill-src`; every new check fails on release 1.2's RTL, and each of
+22 hand-made mutants of the changed lines is caught. The stage `eco/reset_fill/eco_stage.tcl` adds
+41 cells on release 1.2's routed database: an AND2 in front of each of the 14 valid and ready port
+buffers, with reset lines of their own from the core synchronizer (the reset tree's leaves arrive
+450 to 600 ps after the clock, past the port budgets), OR2 gates on the request and acknowledge
+between the domains, and four NAND2 gates in the fill engine's match. Its sign-off ends SIGNOFF
+OPEN: 28 checks pass, among them equiv, gatesim (24 of 24), frozen and the goals, and rtl fails
+with the signature of release 1.1's `tool:` rows, which the ECO's configuration now carries under
+its own name (`runs/release_v13.rst`).
+
+![ECO reset_fill: its cells and nets in red on release 1.2's layout](doc/images/lra_tile_eco_reset_fill.png)
+
+The picture is the stage's database (`make reset-fill-stage`, reduced to 1000 px): the reset lines
+run from the core synchronizer near the south edge to the port gates on the west, east and north
+edges.
+
+Open in release 1.3: `make signoff` was not run as one command. The clean clone rebuilt releases
+1.1 and 1.2 (their views equal the committed ones byte for byte) and signed off release 1.3, but
+did not run releases 1.1's and 1.2's sign-offs again, and the ECO stage ran in the work build on
+the clone's databases and was copied into the clone. The stage script of the release build stopped
+in its report after writing its database, so the report comes from the report step run again
+with the corrected script (5048f90), whose final database and views equal the clone's. rtl on
+release 1.1 was tried again with signoff 1.6d and gave the same 2,402 registers. The ECO's stage
+procedures copy base_frame's (`eco/reset_fill/eco_procs.tcl`). The round-trip figures of the plan
+come from `make round-trip` (`runs/round_trip.rst`), which runs L = 4 from a copy of the RTL with
+its default changed.
 
 ## Releases
 
@@ -161,18 +193,20 @@ release 1.2 in two halves on one clean build, as the state above says.
 | 1.0 | eb9395d | OPEN: 28 pass, rtl two `tool:` rows | 82,073 cells, 12,164 hold buffers, logic 35.03 mW of 97.2 mW, setup +31.7 ps (outputs +10.5), hold +6.5 ps, 2 h 20 min (`runs/release_v1.rst`) | first release |
 | 1.1 | 05fbb12 | OPEN: every check but rtl, two `tool:` rows | 72,010 cells, 2,141 hold buffers, logic 32.45 mW of 94.6 mW, setup +4.8 ps (outputs +7.1), hold +4.7 ps, 2 h 29 min (`runs/release_v11.rst`) | power and area recovery; RTL, outline, pins and interface as 1.0 |
 | 1.2 | 84bdac3 | ECO `lra_tile_base_frame`: PASS (29 pass); release 1.1 beneath it unchanged, OPEN on rtl | 21 cells added, none moved, 133 nets rerouted; 72,031 cells, setup +6.0 ps (outputs +6.8), hold +4.3 ps, 94.66 mW (`runs/release_v12.rst`) | functional ECO `base_frame`: ERROR.BASE_FRAME; views in `views/base_frame/` |
+| 1.3 | 7a076b0 | ECO `lra_tile_reset_fill`: OPEN (28 pass), rtl two `tool:` rows | 41 cells added, none moved, 163 nets rerouted; 72,072 cells, setup +5.3 ps, hold +4.4 ps, 94.66 mW (`runs/release_v13.rst`) | functional ECO `reset_fill`: handshakes gated in the first cycle of a reset, fill header right behind a good fill unmatched; views in `views/reset_fill/` |
 
 Each release hands the abstract and timing models in `views/` (release 1.2 in `views/base_frame/`,
 whose abstract equals release 1.1's), and from `make views` (`make eco-views`) the GDS, the final
 netlist, its SPEF and the SDC of each mode, with the notes in `doc/integration.rst`.
 
-What is not signed off in 1.0 and 1.1: the sign-off's rtl check does not prove the netlist equal to the
+What is not signed off in 1.0, 1.1 and 1.3: the sign-off's rtl check does not prove the netlist equal to the
 RTL. It fails already on the synthesized netlist, before any flow step, while all 859 outputs are
 proved equal, and stays open as a `tool:` row (`runs/rebuild.rst`); equiv proves the final netlist
 equal to the synthesized one, and the bench passes on both netlists. On release 1.2's own
 configuration rtl passes, but that configuration stands on release 1.1's build, whose sign-off
-is still OPEN. `signoff run --release` was not run. Power figures rest on the typical-only SRAM views and
-are estimates.
+is still OPEN. On release 1.3's configuration rtl fails again with release 1.1's signature and
+carries its `tool:` rows. `signoff run --release` was not run. Power figures rest on the
+typical-only SRAM views and are estimates.
 
 ## RTL freeze
 
@@ -204,10 +238,13 @@ protocol models (`make model`) need the Debian package `rumur`, which the target
 | `make checks` | The project's own checks of what `signoff` does not measure |
 | `make views` | Hand-off views from the final database, into `build/views` |
 | `make ir-sources` | Prints the IR feed points for the `[power]` table of `signoff/lra_tile.toml` |
-| `make signoff` | Rebuilds release 1.1 and the ECO `base_frame` to GDS and their views, runs the whole sign-off of both, then the own checks and selftests on both |
+| `make signoff` | Rebuilds release 1.1 and the ECOs `base_frame` and `reset_fill` to GDS and their views, runs the whole sign-off of each in turn, then the own checks and selftests on each |
 | `make eco-src`, `make eco-synth` | The patched copy of the RTL, model, bench and cases in `build/eco/base_frame/src`, and its netlist from release 1.1's synthesis script |
 | `make eco-stage`, `make eco-final`, `make eco-views` | The ECO stage on release 1.1's routed database, then the final stage and the views of the ECO into `build/eco/base_frame/` |
 | `make eco-bench`, `make eco-mutants`, `make eco-coverage`, `make eco-checks` | The ECO configuration's lock, design and bench checks, its mutants and coverage, and the own checks on its final database |
+| `make reset-fill-src`, `make reset-fill-synth`, `make reset-fill-stage`, `make reset-fill-final`, `make reset-fill-views` | The same for the ECO `reset_fill`, on release 1.2's routed database, into `build/eco/reset_fill/` |
+| `make reset-fill-bench`, `make reset-fill-mutants`, `make reset-fill-coverage`, `make reset-fill-checks`, `make reset-fill-signoff` | Its checks and its whole sign-off with the own checks |
+| `make round-trip` | The bench at long ring round trips, at L = 2 and 4 (`runs/round_trip.rst`) |
 | `make power-groups` | Power by group, unit and flavour, and the hold buffers by the paths they serve, from the final database and the sign-off's power table |
 | `make hop-gap` | Hold slack of every scan hop at the clock-tree and global-route estimates and in the sign-off's extraction |
 | `make signoff-gap` | Setup and hold slack of every sign-off endpoint as the ECO stage times it, against the sign-off's |
