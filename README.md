@@ -281,4 +281,6 @@ previous stage's output is newer than its own output. An empty build folder rebu
 order. The thread count is part of the record because a run can repeat exactly only at the same count; the
 release run found a stage that did not repeat at any count (`runs/release.rst`).
 `make -n` lists the stages that a real run would redo; it writes the records too and still calls
-ORFS through make in the synthesis line, so pass `FLOW_ORFS=true` for a dry run.
+ORFS through make in the synthesis line, so pass `FLOW_ORFS=true` for a dry run. The sign-off
+targets (`signoff`, `eco-signoff`, `reset-fill-signoff`) call make in their recipes, so `make -n`
+on them runs the sign-off itself.
