@@ -192,7 +192,8 @@ synchronizer's first stage knows of the reset earlier.
 
 Tags do not reach this repository, so each release is named by its commit. Releases 1.0 and 1.1
 were built from a clean checkout with an empty build folder by `make signoff SIGNOFF_ARGS=--record`;
-release 1.2 in two halves on one clean build, as the state above says.
+release 1.2 in two halves on one clean build, and release 1.3 on a clean build of releases 1.1
+and 1.2 with its stage run in the work build on that build's databases, as the state above says.
 
 | Release | Commit | Sign-off | Main figures | What changed |
 |---|---|---|---|---|
