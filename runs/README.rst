@@ -615,3 +615,13 @@ that the stage does not give. Each record names the commit it ran on.
      - 0
      - 10,164.6
      - release_v13.rst
+   * - CI
+     - cc900e5
+     - ``.ci/run`` on a clean clone, after the release build (pass, 786 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_v13.rst

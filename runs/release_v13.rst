@@ -133,3 +133,7 @@ run again in the clone. Their databases and views equal their own release runs' 
 ``cmp``, above), and their records stand (``runs/release_v11.rst``, ``runs/release_v12.rst``).
 The ECO stage ran in the work build and was copied into the clone rather than run there.
 ``signoff run --release`` was not run.
+
+``.ci/run`` passed in 803 s on a clean clone of b994dd3, beside the ECO trials, and in 786 s on
+one of cc900e5, after the release build. The commits after cc900e5 change only the README and run
+records.

@@ -269,8 +269,9 @@ setting is in the stage record, and `make place` and `make signoff` place the pr
 steps. `.ci/run` passed in 743 s on a clean clone of 10fad0c with nothing beside it, and in 763 s
 on one of eb9395d beside the release run's first stages (`runs/ci_time.rst`), and in 794 s on one
 of 05fbb12 beside release 1.1's run (`runs/release_v11.rst`), and with the ECO's bench in 948 s on
-one of 9578919 beside release 1.2's run (`runs/release_v12.rst`), and in 802 s on one of 3040f54
-with nothing beside it.
+one of 9578919 beside release 1.2's run (`runs/release_v12.rst`), in 802 s on one of 3040f54
+with nothing beside it, and with both ECOs' benches in 803 s on one of b994dd3 beside the ECO
+trials and in 786 s on one of cc900e5 after release 1.3's run (`runs/release_v13.rst`).
 
 Each flow stage and hand-off view is redone when the content of its inputs changes, not their
 dates, so a fresh checkout with `build/` in place redoes nothing. Before a stage is considered, make
