@@ -34,14 +34,14 @@ Resets
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted and released asynchronously.
 Each passes two flops in its own domain, so it acts only while its clock runs. Hold each low for at
-least four cycles of its own clock. A domain enters reset on its entry edge, the second rising
-edge of its clock that samples the pin low, and a transfer that the tile accepts at or before that
-edge is lost with the reset, except that an AXI access which the core has already carried out
-keeps its effect. From the next cycle every valid and ready of the domain is low, so a
-transfer offered in the first cycle of the reset is not accepted, and the partner drops it or
-offers it again after the reset. Readies rise in the second cycle after the reset ends, so a
-transfer offered in the first cycle after it waits one cycle and is then accepted. Both resets are
-held inactive during scan shift.
+least four cycles of its own clock. A domain enters reset on its entry edge, the second rising edge
+of its clock that samples the pin low, and a transfer that the tile accepts at or before that edge
+is lost with the reset, except that at a cfg reset a write which the core has already carried out
+keeps its effect. From the next cycle every valid and ready of the domain is low, so a transfer
+offered in the first cycle of the reset is not accepted, and the partner drops it or offers it again
+after the reset. Readies rise in the second cycle after the reset ends, so a transfer offered in the
+first cycle after it waits one cycle and is then accepted. Both resets are held inactive during scan
+shift.
 
 A core reset clears every descriptor, token, tag entry, group, credit and core-domain register, and
 the tile gives no output for the tokens it held. What becomes of a transfer under way on each port

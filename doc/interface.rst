@@ -387,9 +387,10 @@ Address   Name      Access Reset        Fields
 
 A resident rank-16 adapter shows in both halves of its pair, each with its ID, state 2 and bit 18
 set. From the header of a rank-16 fill to its last beat, both halves show state 1 with the ID being
-filled. A FILLING half has bit 18 set from a rank-16 header of its pair until a rank-8 header, and
-clear before any header. An INVALID half may show the ID and bit 18 that it last held (for example
-0x00040F02, state 0 with bit 18 set and ID 0x0F02). Fields not listed read 0.
+filled. A FILLING half has bit 18 set from a rank-16 header with words of its pair until a rank-8
+header with words, and clear before the first such header. An INVALID half may show the ID and bit
+18 that it last held (for example 0x00040F02, state 0 with bit 18 set and ID 0x0F02). Fields not
+listed read 0.
 
 ERROR.BASE_FRAME exists from release 1.2 on. In release 1.1 bit 5 of ERROR always reads 0 and a
 write to it does nothing. ID, PARAMS and every other register read the same in both releases, so

@@ -327,10 +327,10 @@ Every valid and ready output of a domain (``ring_rx_credit`` included) is gated 
 synchronized reset, so it is low from the cycle after the entry edge and nothing is taken in the
 first cycle of a reset. A transfer offered there is not accepted, and its partner drops it or offers
 it again after the reset. What the domain holds at the entry edge, a transfer accepted at that edge
-included, is lost with the reset, except that an AXI access which the core has already carried out
-keeps its effect. Readies come from flops, so they rise in the second cycle after
-the reset ends. A transfer offered in the first cycle after the reset is therefore accepted one
-cycle later, and nothing is lost.
+included, is lost with the reset, except that at a cfg reset a write which the core has already
+carried out keeps its effect. Readies come from flops, so they rise in the second cycle after the
+reset ends. A transfer offered in the first cycle after the reset is therefore accepted one cycle
+later, and nothing is lost.
 
 The request from the AXI slave to the core is gated with the cfg reset, and the core's acknowledge
 with the core reset, so neither side acts on the other while it is in reset. The interface
