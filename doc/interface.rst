@@ -346,8 +346,9 @@ AXI4-Lite      The access waits and is carried out after the reset, on the reset
 ============== ====================================================================================
 
 A ``cfg_rst_n`` alone ends only the AXI access under way. It gets no response, and a write takes
-effect only if the core carried it out at or before the cfg entry edge. A read response not yet taken is withdrawn, so ``axi_rvalid`` falls in the
-``cfg_clk`` cycle after the cfg entry edge. Every core-domain port goes on as if nothing happened.
+effect only if the core carried it out at or before the cfg entry edge. A read response not yet
+taken is withdrawn, so ``axi_rvalid`` falls in the ``cfg_clk`` cycle after the cfg entry edge. Every
+core-domain port goes on as if nothing happened.
 
 Registers
 ---------
