@@ -73,7 +73,10 @@ The design is not signed off. The current release is 1.3, the ECO `reset_fill`, 
 ends SIGNOFF OPEN: every check passes but rtl, which stays open on the same two `tool:` rows as
 releases 1.0 and 1.1 (`runs/release_v13.rst`). The sign-off of release 1.1 (05fbb12) ends OPEN the
 same way (`runs/release_v11.rst`). The table above gives release 1.1's figures, and the paragraph
-above it those of releases 1.2 and 1.3.
+above it those of releases 1.2 and 1.3. One `make signoff` of 7283263 on a clean clone rebuilt and
+signed off all three releases again with the same verdicts, databases, views and figures
+(`runs/release_all.rst`), and `signoff run --release` passes on release 1.2's configuration and
+fails on release 1.3's, on rtl alone.
 
 Release 1.1 is the power and area recovery at the frozen RTL, outline and pin order. Its targets
 (`doc/plan.rst`, power and area recovery) are met: 2,141 hold buffers (at most 3,000), 72,010
@@ -139,10 +142,10 @@ hand-off views with their own check, CI in 13 to 16 minutes (`runs/ci_time.rst`,
 `runs/release_v12.rst`), release 1.0, release 1.1 with its three targets met, release 1.2, the
 ECO `base_frame`, whose own configuration ends SIGNOFF PASS with its two targets met, and release
 1.3, the ECO `reset_fill`, with its two targets met and its configuration OPEN only on the rtl
-`tool:` rows.
+`tool:` rows, and one `make signoff` that rebuilds and signs off all three releases
+(`runs/release_all.rst`).
 
-Open in release 1.2: the run was made in two halves on one clean build rather than as one `make
-signoff` of 84bdac3; the clock nets that the ECO's router rerouted keep single spacing; the worst
+Open in release 1.2: the clock nets that the ECO's router rerouted keep single spacing; the worst
 hold at FF fell from 4.7 to 4.3 ps on a port path that the ECO does not touch; the sign-off's
 mutant draw reaches the changed lines rarely (once in eleven seeds), so ten hand-made mutants on
 them, each caught by the bench, stand beside it outside the sign-off; and the ECO stage keeps its
@@ -171,13 +174,17 @@ The picture is the stage's database (`make reset-fill-stage`, reduced to 1000 px
 run from the core synchronizer near the south edge to the port gates on the west, east and north
 edges.
 
-Open in release 1.3: `make signoff` was not run as one command. The clean clone rebuilt releases
-1.1 and 1.2 (their views equal the committed ones byte for byte) and signed off release 1.3, but
-did not run releases 1.1's and 1.2's sign-offs again, and the ECO stage ran in the work build on
-the clone's databases and was copied into the clone. The stage script of the release build stopped
-in its report after writing its database, so the report comes from the report step run again
-with the corrected script (5048f90), whose final database and views equal the clone's. rtl on
-release 1.1 was tried again with signoff 1.6d and gave the same 2,402 registers. The ECO's stage
+All three releases were then built and signed off again by one `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of 7283263 with an empty build folder, in 3 h 52 min
+(`runs/release_all.rst`): release 1.1 OPEN (27 pass, rtl on its `tool:` rows), release 1.2 SIGNOFF
+PASS (29 pass) and release 1.3 OPEN (28 pass, rtl on its `tool:` rows), with every own check and
+selftest passing on each. Its databases, views and recorded figures equal those of the earlier
+release runs byte for byte, the global-route database and the netlist's source paths aside, so
+release 1.3's ECO stage, which the earlier run made in the work build, gives the same layout when
+run in the clone, and its report now runs to the end. `--only rtl` run again with signoff 1.6d
+gave the same 2,402 and 2,420 registers on releases 1.1 and 1.3.
+
+Open in release 1.3: the ECO's stage
 procedures copy base_frame's (`eco/reset_fill/eco_procs.tcl`). The round-trip figures of the plan
 come from `make round-trip` (`runs/round_trip.rst`), which runs L = 4 from a copy of the RTL with
 its default changed. Weak points of the new bench checks: the resets that must meet a ring beat
@@ -193,7 +200,9 @@ synchronizer's first stage knows of the reset earlier.
 Tags do not reach this repository, so each release is named by its commit. Releases 1.0 and 1.1
 were built from a clean checkout with an empty build folder by `make signoff SIGNOFF_ARGS=--record`;
 release 1.2 in two halves on one clean build, and release 1.3 on a clean build of releases 1.1
-and 1.2 with its stage run in the work build on that build's databases, as the state above says.
+and 1.2 with its stage run in the work build on that build's databases. Releases 1.1, 1.2 and 1.3
+were then built and signed off together by one `make signoff SIGNOFF_ARGS=--record` of 7283263,
+with the same results (`runs/release_all.rst`).
 
 | Release | Commit | Sign-off | Main figures | What changed |
 |---|---|---|---|---|
@@ -212,7 +221,9 @@ proved equal, and stays open as a `tool:` row (`runs/rebuild.rst`); equiv proves
 equal to the synthesized one, and the bench passes on both netlists. On release 1.2's own
 configuration rtl passes, but that configuration stands on release 1.1's build, whose sign-off
 is still OPEN. On release 1.3's configuration rtl fails again with release 1.1's signature and
-carries its `tool:` rows. `signoff run --release` was not run. Power figures rest on the
+carries its `tool:` rows. `signoff run --release` ends SIGNOFF PASS on release 1.2's configuration
+(30 checks) and SIGNOFF FAIL on release 1.3's, on rtl alone, since the release bars take no
+pending row; it was not run on release 1.1's (`runs/release_all.rst`). Power figures rest on the
 typical-only SRAM views and are estimates.
 
 ## RTL freeze
@@ -271,7 +282,8 @@ on one of eb9395d beside the release run's first stages (`runs/ci_time.rst`), an
 of 05fbb12 beside release 1.1's run (`runs/release_v11.rst`), and with the ECO's bench in 948 s on
 one of 9578919 beside release 1.2's run (`runs/release_v12.rst`), in 802 s on one of 3040f54
 with nothing beside it, and with both ECOs' benches in 803 s on one of b994dd3 beside the ECO
-trials and in 786 s on one of cc900e5 after release 1.3's run (`runs/release_v13.rst`).
+trials and in 786 s on one of cc900e5 after release 1.3's run (`runs/release_v13.rst`), and in 762 s
+on one of 479af3a (`runs/release_all.rst`).
 
 Each flow stage and hand-off view is redone when the content of its inputs changes, not their
 dates, so a fresh checkout with `build/` in place redoes nothing. Before a stage is considered, make
