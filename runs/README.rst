@@ -625,3 +625,34 @@ that the stage does not give. Each record names the commit it ran on.
      - \-
      - \-
      - release_v13.rst
+   * - release_all
+     - 7283263
+     - one ``make signoff`` on a clean clone: releases 1.1, 1.2 and 1.3 to GDS, views, sign-off and
+       own checks (OPEN, PASS, OPEN; rtl ``tool:`` rows), figures as release 1.3's
+     - +5.3
+     - 0
+     - +4.4
+     - \-
+     - 0
+     - 10,164.6
+     - release_all.rst
+   * - release bars
+     - 7a076b0 (1.2), 7283263 (1.3)
+     - ``signoff run --release``: release 1.2 PASS (30 checks), release 1.3 FAIL on rtl
+     - +6.0, +5.3
+     - 0
+     - +4.3, +4.4
+     - \-
+     - 0
+     - \-
+     - release_all.rst
+   * - CI
+     - 479af3a
+     - ``.ci/run`` on a clean clone, beside the ``--release`` run (pass, 762 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_all.rst
