@@ -184,16 +184,16 @@ release 1.3's ECO stage, which the earlier run made in the work build, gives the
 run in the clone, and its report now runs to the end. `--only rtl` run again with signoff 1.6d
 gave the same 2,402 and 2,420 registers on releases 1.1 and 1.3.
 
-Open in release 1.3: the ECO's stage
-procedures copy base_frame's (`eco/reset_fill/eco_procs.tcl`). The round-trip figures of the plan
-come from `make round-trip` (`runs/round_trip.rst`), which runs L = 4 from a copy of the RTL with
-its default changed. Weak points of the new bench checks: the resets that must meet a ring beat
-or a receive credit at their entry edge are placed from measured spacing, and only the two gate
-mutants that they catch show that they land; the SCRATCH writes across a cfg reset judge the
-outcome from the slave's fixed latency rather than from the core's access; an older bench check
-that can overrun its fill when it starts late is worked round, not mended. A write that the AXI
-slave answers at the core's entry edge is then cleared by the reset (review row F6); only the
-synchronizer's first stage knows of the reset earlier.
+Open in release 1.3: the ECO's stage procedures copy base_frame's (`eco/reset_fill/eco_procs.tcl`).
+The round-trip figures of the plan come from `make round-trip` (`runs/round_trip.rst`), which runs L
+= 4 from a copy of the RTL with its default changed. Weak points of the new bench checks: the resets
+that must meet a ring beat or a receive credit at their entry edge are placed from measured spacing,
+and only the two gate mutants that they catch show that they land; the SCRATCH writes across a cfg
+reset judge the outcome from the slave's fixed latency rather than from the core's access; an older
+bench check that can overrun its fill when it starts late is worked round, not mended. A write that
+the AXI slave answers at the core's entry edge is then cleared by the reset, as the interface
+specification states (review row F6); only the synchronizer's first stage knows of the reset
+earlier.
 
 ## Releases
 
