@@ -9,7 +9,7 @@ COVERAGE_JOBS ?= $(NUM_CORES)
 CI_NICE ?=
 SIGNOFF_CONFIG := signoff/lra_tile.toml
 
-.PHONY: all picture unit-picture ci ci-targets test-model test-unit cases model bench mutants coverage early check-floorplan signoff ir-sources \
+.PHONY: all picture unit-picture ci ci-targets test-model test-unit test-extra cases model bench mutants coverage early check-floorplan signoff ir-sources \
   power-groups hop-gap signoff-gap release-signoff
 
 all: place
@@ -31,6 +31,10 @@ cases:
 # Unit benches of the arithmetic units and the rank-vector file
 test-unit:
 	BUILD_DIR=$(abspath build/unit) JOBS=$(UNIT_JOBS) $(CI_NICE) bash tests/unit/run.sh
+
+# The runs that only the second build of the bench holds, built and run on their own
+test-extra:
+	$(CI_NICE) bash tests/extra/run.sh --work build/extra --jobs $(UNIT_JOBS)
 
 # Protocol models, outside CI
 model:
@@ -86,7 +90,8 @@ CI_SETTINGS = CI_NICE="nice -n 5" UNIT_JOBS=2 BENCH_JOBS=2 MUTANTS_JOBS=3 COVERA
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-targets $(CI_SETTINGS)
 
-ci-targets: early check-floorplan test-model test-unit bench mutants coverage eco-bench reset-fill-bench
+ci-targets: early check-floorplan test-model test-unit test-extra bench mutants coverage eco-bench eco-extra \
+  reset-fill-bench reset-fill-extra
 
 # Feed points of the ir check where the top's M8 straps cross the M7 supply
 # pins, printed for the [power] table of signoff/lra_tile.toml

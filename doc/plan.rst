@@ -764,3 +764,26 @@ and the runs are listed in ``tests/cases/README.rst``. The workload run measures
 and gives the activity for power. The cache messages and the token pipeline are model-checked in
 Murphi before their RTL (``make model``). What those models contain and leave out is in the
 protocol models document.
+
+The design's bench holds twelve runs, the most that it can hold, and its runs and cases are the
+specification's, locked. Runs beyond them are written by the same generator (``EXTRA_RUNS`` of
+``model/gen_cases.py``) and run by the second build of the bench that coverage and mutants use
+(``[[extra_bench]]`` of each sign-off configuration), and on their own by ``make test-extra``
+(``tests/extra/run.sh``, with a behavioural clock gate and the SRAM models of the reset check).
+They do not run on the netlists, and at a release the sign-off counts only the design's bench.
+There is one such run:
+
+``lowest_nan``
+  BF16 NaNs whose only set significand bit is the lowest, of both signs: as adapter values in the
+  shrink (ranks 0 and 1, seen in the transmitted rank vector) and in the expand (elements 0 and 1,
+  seen in the outputs under finite ring returns), then as an activation, which every rank reads,
+  against weights of +0, -0 and finite values. The twelve runs pass with the NaN test of either
+  operand of ``lra_fp_product`` reading only significand bits 6:1 (``runs/lowest_nan.rst``). The
+  expand's second operand is the scale unit's result, whose only NaN is 0x7FC0, so there a NaN
+  with the lowest bit alone cannot arise; the shrink's activation is where the NaN test of the
+  product's second operand shows at the ports.
+
+Faults special to this design stand as ``[[fault]]`` entries of each configuration, with their
+patches in ``tests/faults/``. The sign-off plants each in a copy and requires the test it names to
+pass before and fail after: ``fp_product_b_nan`` reads only significand bits 6:1 in the NaN test of
+the product's second operand, and ``lowest_nan`` fails on it.

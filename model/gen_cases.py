@@ -624,12 +624,40 @@ def arith():
     return run
 
 
+def lowest_nan():
+    run = Run("lowest_nan", 14, expect_misses=1)
+    rng = run.rng
+
+    # NaN operands whose only set significand bit is the lowest, both signs. As adapter values in the
+    # shrink (ranks 0 and 1) they show in the transmitted rank vector, and in the expand (elements 0
+    # and 1) in the output, under finite ring returns. As an activation, which every rank reads, one
+    # meets zero weights of both signs (ranks 2 and 3) and finite ones.
+    a = [[bf16(rng) for _ in range(64)] for _ in range(8)]
+    a[0][9], a[1][20] = 0x7F81, 0xFF81
+    a[2][9], a[3][9] = 0x0000, 0x8000
+    a[2][20], a[3][20] = 0x8000, 0x0000
+    b = [[bf16(rng) for _ in range(8)] for _ in range(64)]
+    b[0][3], b[1][6] = 0x7F81, 0xFF81
+    ident = run.adapter(8, scale=BF16_ONE, a=a, b=b)
+    run.token(ident, returned=[fp32(rng, 122, 130) for _ in range(8)])
+    for k, value in ((9, 0x7F81), (20, 0xFF81)):
+        x = [bf16(rng, 122, 129) for _ in range(64)]
+        x[k] = value
+        run.token(ident, x=x, returned=[fp32(rng, 122, 130) for _ in range(8)])
+    return run
+
+
+# The design's bench holds the twelve runs of RUNS, the most that it can hold. The runs of
+# EXTRA_RUNS are run by the second build of the bench ([[extra_bench]] in signoff/*.toml).
+EXTRA_RUNS = [lowest_nan]
+
+
 RUNS = [workload, misses, late_tile, mid_fill, fill_errors, busy_pair, stalls, core_reset, cfg_reset, axi_regs,
         arith, retries]
 
 
 def main():
-    for make in RUNS:
+    for make in RUNS + EXTRA_RUNS:
         make().write()
 
 

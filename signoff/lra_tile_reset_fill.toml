@@ -104,14 +104,26 @@ reason = "lockup latches where a scan chain passes from one clock to the other"
 
 # The bench again with assertions bound into the RTL units, where requests can meet on one entry,
 # bank, slot or pair. The bench of design.json stays at the ports, because it also runs on the
-# netlists, so these bindings run only in coverage and mutants.
+# netlists, so these bindings run only in coverage and mutants. It also runs lowest_nan, which the
+# design's bench has no room for (it holds twelve runs, the most that it can hold).
 [[extra_bench]]
 top = "lra_tile_tb"
 files = ["build/eco/reset_fill/src/tb/lra_tile_tb.sv", "build/eco/reset_fill/src/tb/lra_tile_checks.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=misses", "+test=late_tile", "+test=mid_fill", "+test=fill_errors",
             "+test=busy_pair", "+test=stalls", "+test=core_reset", "+test=cfg_reset", "+test=axi_regs",
-            "+test=arith", "+test=retries", "+test=base_frame"]
+            "+test=arith", "+test=retries", "+test=base_frame", "+test=lowest_nan"]
+
+# Faults special to this design, each planted in a copy of the project and made into the patched
+# copy again. The runs of the second build of the bench fail only as errors of coverage and
+# mutants, which the faults check does not count as a catch, so tests/extra/run.sh builds the
+# bench again and runs them on its own.
+[[fault]]
+name = "fp_product_b_nan"
+patch = "tests/faults/fp_product_b_nan.patch"
+build = "make reset-fill-src"
+command = "bash tests/extra/run.sh --design build/eco/reset_fill/src/design.json --cases-root build/eco/reset_fill/src --work build/eco/reset_fill/extra lowest_nan"
+says = "FAIL lowest_nan"
 
 # IR-drop feed points: where the top's M8 straps cross the block's M7 supply pins
 # (doc/integration.rst). The sources lines are written by 'make ir-sources' (scripts/ir_sources.py)

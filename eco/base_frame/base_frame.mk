@@ -16,7 +16,7 @@ ECO_CONFIG := signoff/lra_tile_base_frame.toml
 ECO_RECORDS := $(ECO_BUILD)/inputs
 eco_record = $(ECO_RECORDS)/$(1).sha256
 
-.PHONY: eco-src eco-synth eco-stage eco-final eco-views eco-bench eco-mutants eco-coverage eco-signoff eco-checks
+.PHONY: eco-src eco-synth eco-stage eco-final eco-views eco-bench eco-extra eco-mutants eco-coverage eco-signoff eco-checks
 
 $(ECO_RECORDS)/%.sha256: FORCE
 	+@mkdir -p $(@D)
@@ -79,6 +79,10 @@ eco-views: eco-final
 # Sign-off of the ECO
 eco-bench: eco-src
 	$(CI_NICE) signoff run $(ECO_CONFIG) --only lock,design,bench -j $(BENCH_JOBS) --out $(ECO_BUILD)/signoff/bench
+
+eco-extra: eco-src
+	$(CI_NICE) bash tests/extra/run.sh --design $(ECO_SRC)/design.json --cases-root $(ECO_SRC) --work $(ECO_BUILD)/extra \
+	  --jobs $(UNIT_JOBS)
 
 eco-mutants: eco-src
 	$(CI_NICE) signoff run $(ECO_CONFIG) --only mutants -j $(MUTANTS_JOBS) --out $(ECO_BUILD)/signoff/mutants

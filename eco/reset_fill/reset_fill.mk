@@ -16,7 +16,7 @@ RESET_FILL_CONFIG := signoff/lra_tile_reset_fill.toml
 RESET_FILL_RECORDS := $(RESET_FILL_BUILD)/inputs
 reset_fill_record = $(RESET_FILL_RECORDS)/$(1).sha256
 
-.PHONY: reset-fill-src reset-fill-synth reset-fill-stage reset-fill-final reset-fill-views reset-fill-bench \
+.PHONY: reset-fill-src reset-fill-synth reset-fill-stage reset-fill-final reset-fill-views reset-fill-bench reset-fill-extra \
   reset-fill-mutants reset-fill-coverage reset-fill-signoff reset-fill-checks
 
 $(RESET_FILL_RECORDS)/%.sha256: FORCE
@@ -81,6 +81,10 @@ reset-fill-views: reset-fill-final
 # Sign-off of the ECO
 reset-fill-bench: reset-fill-src
 	$(CI_NICE) signoff run $(RESET_FILL_CONFIG) --only lock,design,bench -j $(BENCH_JOBS) --out $(RESET_FILL_BUILD)/signoff/bench
+
+reset-fill-extra: reset-fill-src
+	$(CI_NICE) bash tests/extra/run.sh --design $(RESET_FILL_SRC)/design.json --cases-root $(RESET_FILL_SRC) \
+	  --work $(RESET_FILL_BUILD)/extra --jobs $(UNIT_JOBS)
 
 reset-fill-mutants: reset-fill-src
 	$(CI_NICE) signoff run $(RESET_FILL_CONFIG) --only mutants -j $(MUTANTS_JOBS) --out $(RESET_FILL_BUILD)/signoff/mutants
