@@ -656,3 +656,37 @@ that the stage does not give. Each record names the commit it ran on.
      - \-
      - \-
      - release_all.rst
+   * - lowest_nan probes
+     - 8965a23
+     - the NaN test of either operand of ``lra_fp_product`` on bits 6:1 planted in scratch copies:
+       the design's bench passes (16 of 16), ``lowest_nan`` fails (cycles 869 and 613)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lowest_nan.rst
+   * - CI
+     - 8965a23
+     - ``.ci/run`` on a clean clone, with the extra runs, beside the whole run's first stages (pass,
+       650 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lowest_nan.rst
+   * - release_all
+     - 8965a23
+     - one ``make signoff`` on a clean clone: releases 1.1, 1.2 and 1.3 to GDS, views, sign-off and
+       own checks (OPEN 29, PASS 31, OPEN 30; rtl ``tool:`` rows; faults pass), figures as release
+       1.3's
+     - +5.3
+     - 0
+     - +4.4
+     - \-
+     - 0
+     - 10,164.6
+     - lowest_nan.rst

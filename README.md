@@ -78,6 +78,21 @@ signed off all three releases again with the same verdicts, databases, views and
 (`runs/release_all.rst`), and `signoff run --release` passes on release 1.2's configuration and
 fails on release 1.3's, on rtl alone.
 
+The latest whole run is one `make signoff SIGNOFF_ARGS=--record` of 8965a23 on a clean clone, in 4
+h 12 min (`runs/lowest_nan.rst`): release 1.1 OPEN (29 pass), release 1.2 SIGNOFF PASS (31 pass)
+and release 1.3 OPEN (30 pass), rtl again on its `tool:` rows with the same figures, every own
+check and selftest passing, `runs/signoff.csv` and the committed views unchanged byte for byte.
+8965a23 adds the bench run `lowest_nan`: BF16 NaNs whose only set significand bit is the lowest,
+as adapter values and as activations. With the NaN test of either operand of `lra_fp_product`
+reading only significand bits 6:1, all twelve runs of the design's bench still passed, and
+`lowest_nan` fails. The design's bench and its cases are the specification's, locked, and hold
+their maximum of twelve runs, so `lowest_nan` runs in the second build of the bench that coverage
+and mutants use, and on its own in `make test-extra` (and `eco-extra`, `reset-fill-extra`), all in
+CI; it does not run on the netlists, and at a release the sign-off counts only the design's bench.
+The fault in the second operand stands as `[[fault]] fp_product_b_nan` in all three
+configurations, and the faults check passed on each (plan section "Verification").
+`tests/cases/README.rst`, being locked, lists only the twelve runs.
+
 Release 1.1 is the power and area recovery at the frozen RTL, outline and pin order. Its targets
 (`doc/plan.rst`, power and area recovery) are met: 2,141 hold buffers (at most 3,000), 72,010
 cells (at most 76,000) and 32.45 mW of logic power on the workload (at most 33.28 mW, 7.4% under
@@ -134,6 +149,10 @@ What else stands open:
 - CI runs the mutants on 3 cores, after one run at 8 failed to start a bench ("Text file busy", a
   race in the sign-off's runner); that 3 makes the race less likely is reasoned, not measured.
 - Two mutants survive on argued invariants, each asserted on every bench run.
+- `lowest_nan` is outside the design's bench, which is locked and full: a release counts the
+  mutants and coverage of the design's bench alone, and no run checks NaNs of this kind on the
+  netlists. `tests/extra/run.sh` builds the bench with a behavioural clock gate of its own and the
+  reset check's SRAM models, not the sign-off's models.
 
 Closed: specification, interface (every case where requests meet has an outcome and a bench case or
 bound assertion), integration notes, review table, protocol models, reference model and bench,
@@ -142,8 +161,10 @@ hand-off views with their own check, CI in 13 to 16 minutes (`runs/ci_time.rst`,
 `runs/release_v12.rst`), release 1.0, release 1.1 with its three targets met, release 1.2, the
 ECO `base_frame`, whose own configuration ends SIGNOFF PASS with its two targets met, and release
 1.3, the ECO `reset_fill`, with its two targets met and its configuration OPEN only on the rtl
-`tool:` rows, and one `make signoff` that rebuilds and signs off all three releases
-(`runs/release_all.rst`).
+`tool:` rows, one `make signoff` that rebuilds and signs off all three releases
+(`runs/release_all.rst`, and again at 8965a23 in `runs/lowest_nan.rst`), and the test of NaN
+operands whose only set significand bit is the lowest, with its fault entry
+(`runs/lowest_nan.rst`).
 
 Open in release 1.2: the clock nets that the ECO's router rerouted keep single spacing; the worst
 hold at FF fell from 4.7 to 4.3 ps on a port path that the ECO does not touch; the sign-off's
@@ -202,7 +223,8 @@ were built from a clean checkout with an empty build folder by `make signoff SIG
 release 1.2 in two halves on one clean build, and release 1.3 on a clean build of releases 1.1
 and 1.2 with its stage run in the work build on that build's databases. Releases 1.1, 1.2 and 1.3
 were then built and signed off together by one `make signoff SIGNOFF_ARGS=--record` of 7283263,
-with the same results (`runs/release_all.rst`).
+with the same results (`runs/release_all.rst`), and again of 8965a23, which adds the run
+`lowest_nan` and the faults check, with the same layouts, views and figures (`runs/lowest_nan.rst`).
 
 | Release | Commit | Sign-off | Main figures | What changed |
 |---|---|---|---|---|
@@ -245,6 +267,7 @@ protocol models (`make model`) need the Debian package `rumur`, which the target
 | `make ci` | What `.ci/run` runs: the flow chain to `early` and `check-floorplan` (placed without its timing-driven steps) beside the function checks |
 | `make test-model` | Self-test of the reference model (`model/test_model.py`) |
 | `make test-unit` | Unit benches of the arithmetic units and the rank-vector file at L = 2 and 4 |
+| `make test-extra` | The runs that only the second build of the bench holds (`lowest_nan`), built with Verilator and run on their own (`tests/extra/run.sh`) |
 | `make cases` | Writes the bench's stimulus and expected results into `tests/cases/` from the model |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants`, `make coverage` | The bench against mutants of the RTL, and its line and branch coverage |
@@ -259,9 +282,9 @@ protocol models (`make model`) need the Debian package `rumur`, which the target
 | `make signoff` | Rebuilds release 1.1 and the ECOs `base_frame` and `reset_fill` to GDS and their views, runs the whole sign-off of each in turn, then the own checks and selftests on each |
 | `make eco-src`, `make eco-synth` | The patched copy of the RTL, model, bench and cases in `build/eco/base_frame/src`, and its netlist from release 1.1's synthesis script |
 | `make eco-stage`, `make eco-final`, `make eco-views` | The ECO stage on release 1.1's routed database, then the final stage and the views of the ECO into `build/eco/base_frame/` |
-| `make eco-bench`, `make eco-mutants`, `make eco-coverage`, `make eco-checks` | The ECO configuration's lock, design and bench checks, its mutants and coverage, and the own checks on its final database |
+| `make eco-bench`, `make eco-extra`, `make eco-mutants`, `make eco-coverage`, `make eco-checks` | The ECO configuration's lock, design and bench checks, its extra runs, its mutants and coverage, and the own checks on its final database |
 | `make reset-fill-src`, `make reset-fill-synth`, `make reset-fill-stage`, `make reset-fill-final`, `make reset-fill-views` | The same for the ECO `reset_fill`, on release 1.2's routed database, into `build/eco/reset_fill/` |
-| `make reset-fill-bench`, `make reset-fill-mutants`, `make reset-fill-coverage`, `make reset-fill-checks`, `make reset-fill-signoff` | Its checks and its whole sign-off with the own checks |
+| `make reset-fill-bench`, `make reset-fill-extra`, `make reset-fill-mutants`, `make reset-fill-coverage`, `make reset-fill-checks`, `make reset-fill-signoff` | Its checks and its whole sign-off with the own checks |
 | `make round-trip` | The bench at long ring round trips, at L = 2 and 4 (`runs/round_trip.rst`) |
 | `make power-groups` | Power by group, unit and flavour, and the hold buffers by the paths they serve, from the final database and the sign-off's power table |
 | `make hop-gap` | Hold slack of every scan hop at the clock-tree and global-route estimates and in the sign-off's extraction |
@@ -271,7 +294,7 @@ Build results go to `build/`. Open items stand in `signoff/pending` and `tb/pend
 
 `make ci` runs under `make -j 7`. Synthesis, floorplan, placement and scan stitching follow one
 another at `FLOW_THREADS` = 8, then `early` and `check-floorplan` run together. Beside them, the
-model self-test, unit benches, bench, mutants and coverage run at `nice 5` so that synthesis keeps
+model self-test, unit benches, extra runs, bench, mutants and coverage run at `nice 5` so that synthesis keeps
 its core, with their cores set by `CI_SETTINGS` in the Makefile. When one target fails, make starts no
 further target, lets the running ones end and exits non-zero. CI places with `FLOW_PLACE_TIMING=0`:
 without timing-driven global placement and setup repair, which judge nothing that `early` and
@@ -282,8 +305,9 @@ on one of eb9395d beside the release run's first stages (`runs/ci_time.rst`), an
 of 05fbb12 beside release 1.1's run (`runs/release_v11.rst`), and with the ECO's bench in 948 s on
 one of 9578919 beside release 1.2's run (`runs/release_v12.rst`), in 802 s on one of 3040f54
 with nothing beside it, and with both ECOs' benches in 803 s on one of b994dd3 beside the ECO
-trials and in 786 s on one of cc900e5 after release 1.3's run (`runs/release_v13.rst`), and in 762 s
-on one of 479af3a (`runs/release_all.rst`).
+trials and in 786 s on one of cc900e5 after release 1.3's run (`runs/release_v13.rst`), in 762 s
+on one of 479af3a (`runs/release_all.rst`), and with the extra runs in 650 s on one of 8965a23
+beside the first stages of a whole sign-off (`runs/lowest_nan.rst`).
 
 Each flow stage and hand-off view is redone when the content of its inputs changes, not their
 dates, so a fresh checkout with `build/` in place redoes nothing. Before a stage is considered, make
