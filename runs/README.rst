@@ -678,6 +678,16 @@ that the stage does not give. Each record names the commit it ran on.
      - \-
      - \-
      - lowest_nan.rst
+   * - CI
+     - e9c84db
+     - ``.ci/run`` on a clean clone, nothing beside it (pass, 825 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lowest_nan.rst
    * - release_all
      - 8965a23
      - one ``make signoff`` on a clean clone: releases 1.1, 1.2 and 1.3 to GDS, views, sign-off and

@@ -77,6 +77,8 @@ CI
 the first stages of the whole sign-off below. Its mutants reached 100% of all and 90% of control
 mutants by the design's bench alone, with the two known survivors; coverage 99.8% of lines and
 99.6% of branches; ``lowest_nan`` passed on release 1.1's files and on both patched copies.
+It passed again in 825 s on a clean clone of e9c84db, which adds only this record and the
+README, with nothing beside it.
 
 Whole sign-off of 8965a23
 -------------------------

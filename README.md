@@ -307,7 +307,8 @@ one of 9578919 beside release 1.2's run (`runs/release_v12.rst`), in 802 s on on
 with nothing beside it, and with both ECOs' benches in 803 s on one of b994dd3 beside the ECO
 trials and in 786 s on one of cc900e5 after release 1.3's run (`runs/release_v13.rst`), in 762 s
 on one of 479af3a (`runs/release_all.rst`), and with the extra runs in 650 s on one of 8965a23
-beside the first stages of a whole sign-off (`runs/lowest_nan.rst`).
+beside the first stages of a whole sign-off and in 825 s on one of e9c84db with nothing beside it
+(`runs/lowest_nan.rst`).
 
 Each flow stage and hand-off view is redone when the content of its inputs changes, not their
 dates, so a fresh checkout with `build/` in place redoes nothing. Before a stage is considered, make
